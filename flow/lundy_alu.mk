@@ -63,7 +63,7 @@ endef
 endif
 
 .PHONY: top top-tile-views top-synth top-floorplan top-place top-check top-timing top-clean
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts top-grt top-route top-eco top-final
 
 top: top-place top-check top-timing
 
@@ -188,11 +188,13 @@ alu_final_inputs = $(alu_flow)/final.mk \
 $(eval $(call alu_stage_hash,cts,$(alu_cts_inputs),place,$(alu_layout_dont_use)))
 $(eval $(call alu_stage_hash,grt,$(alu_grt_inputs),cts))
 $(eval $(call alu_stage_hash,route,$(alu_flow)/route.mk,grt,$(alu_route_cores)))
-$(eval $(call alu_stage_hash,final,$(alu_final_inputs),route))
+$(eval $(call alu_stage_hash,eco,$(alu_flow)/eco.tcl,route))
+$(eval $(call alu_stage_hash,final,$(alu_final_inputs),eco))
 
 top-cts: $(alu_stamps)/cts.done
 top-grt: $(alu_stamps)/grt.done
 top-route: $(alu_stamps)/route.done
+top-eco: $(alu_stamps)/eco.done
 top-final: $(alu_stamps)/final.done
 
 $(alu_stamps)/cts.done: $(alu_stamps)/cts.hash $(alu_stamps)/place.done
@@ -205,9 +207,17 @@ $(alu_stamps)/grt.done: $(alu_stamps)/grt.hash $(alu_stamps)/cts.done
 
 $(alu_stamps)/route.done: $(alu_stamps)/route.hash $(alu_stamps)/grt.done
 	$(alu_route_orfs) do-5_2_route
+	cp $(alu_results)/5_2_route.odb $(alu_results)/5_2_route_drt.odb
 	touch $@
 
-$(alu_stamps)/final.done: $(alu_stamps)/final.hash $(alu_stamps)/route.done
+# post-route ECO (flow/lundy_alu/eco.tcl): hold by threshold-voltage swaps on
+# the detailed router's 5_2_route_drt.odb, written as 5_2_route.odb for the
+# final stage
+$(alu_stamps)/eco.done: $(alu_stamps)/eco.hash $(alu_stamps)/route.done
+	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_flow)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	touch $@
+
+$(alu_stamps)/final.done: $(alu_stamps)/final.hash $(alu_stamps)/eco.done
 	$(alu_layout_orfs) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(alu_layout_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(alu_layout_orfs) do-gds
