@@ -108,3 +108,23 @@ worst hold slack at that stage, area is the placed cell area without fill.
      - 0
      - 13,338 markers after the first iteration
      - 26,486 own cells after repair, 3,282 hold buffers
+   * - ``top-04-route``
+     - ``7c544df``
+     - second pass of ``top-03-route``, routed
+     - routed, GDS, sign-off run (FAIL)
+     - +41.3 ps
+     - 0
+     - -93.6 ps (SS), -62.5 ps (FF)
+     - 0
+     - 0
+     - 3,776 um2 of own cells, 467.1 mm of wire
+   * - ``tile-07-clock-slew``
+     - ``6de6766``
+     - tile, SLVT clock gates, slew margin 30%
+     - routed, sign-off run (OPEN)
+     - +120.9 ps
+     - 0
+     - +7.2 ps (FF)
+     - 0
+     - 0
+     - 3,970 um2 with taps, 51.9% of the core

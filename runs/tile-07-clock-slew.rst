@@ -160,4 +160,10 @@ because setup had moved by more than its tolerance from the figures of
 ``runs/signoff.csv`` anew. Coverage is 100% of lines and branches; the
 mutant bars are met (96.7% of all, 95.0% of control).
 
+On the routed tile, ``make check-vt-tile`` gives 26.4% SLVT, 17.8% LVT and
+55.7% RVT (117.75 uW of leakage at TT; the bars are SLVT at most 35%, RVT at
+least 30%), ``make check-scan-tile`` shifts all five chains (2,750 scan
+flops) and ``make check-reset-tile`` passes, with every ``scan_out`` at 1
+from edge 2 of the reset.
+
 The top's third pass (``runs/top-05-route.rst``) stands on these views.
