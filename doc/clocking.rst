@@ -167,4 +167,23 @@ edge. Its insertion delay is planned below 150 ps at SS and its skew below
 ``set_driving_cell``, one corner per session, so that the top does not read
 hold as better than flat timing does.
 
+The tree is built, balanced and hold-repaired on estimated parasitics, with
+every clock wire at M5's resistance and capacitance. On the routed second
+pass (``runs/top-04-route.rst``) the trunk and other wire-dominated
+branches came out 10 to 30% faster per stage than estimated while the delay
+chains of the boundary script kept their delay, so the registers arrived
+87 ps earlier on average, their spread grew from 184 to 239 ps at SS, the
+port registers spread 70 ps from their mean at SS against the 53 ps allowed,
+and hold was missed at the tile boundary and on some scan paths. After
+detailed routing a scripted ECO (``flow/lundy_alu/eco.tcl``) therefore
+slows the data paths of the hold misses by giving their cells a higher
+threshold voltage, which changes no footprint and no wire; it cannot move a
+clock arrival, so the port-register skew stays as routed. Calibrating the
+clock wire estimate against the routed tree is the fix still to be made.
+
+At both levels the clock gates are swapped to ``ICGx2_ASAP7_75t_SL`` before
+the tree is built (the RTL instantiates ``ICGx1_ASAP7_75t_R``): the tile's
+tree is about 20 ps shorter with them (``runs/tile-07-clock-slew.rst``), and
+the gates' enable setup is about 20 ps less.
+
 ``hclk`` has its own small tree at the west end.

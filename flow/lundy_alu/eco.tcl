@@ -17,8 +17,10 @@
 # per missing path, the one with the most setup slack; a batch that leaves
 # setup at SS under its floor, or any hold or electrical figure worse, is
 # undone by halves, as flow/vt_recover.tcl does. Misses that swaps cannot
-# close are reported and stay. The result is written as 5_2_route.odb, which
-# the final stage reads.
+# close are reported and stay. Setup misses left after that get the opposite
+# move (a lower threshold voltage on the cell with the most hold slack),
+# under the same checks. The result is written as 5_2_route.odb, which the
+# final stage reads.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -93,6 +95,21 @@ proc slower {name} {
   return $stem$next
 }
 
+proc faster {name} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem flavour]} {
+    return ""
+  }
+  set next [dict get {R L L SL SL ""} $flavour]
+  if {$next eq ""} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster $stem$next]
+  if {$master eq "NULL" || [get_lib_cells -quiet */$stem$next] eq ""} {
+    return ""
+  }
+  return $stem$next
+}
+
 # a move is {cell from to}; column 1 undoes it, column 2 applies it
 proc swap {moves column} {
   foreach move $moves {
@@ -130,10 +147,10 @@ proc attempt {moves} {
 # the hold misses at either corner, one path per endpoint: its slack and
 # the driver pins of its data path, read at once, since the timer frees its
 # path objects on the next search
-proc misses {margin} {
+proc misses {margin {side min} {scenes {slow fast}}} {
   set ends {}
-  foreach scene {slow fast} {
-    foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
+  foreach scene $scenes {
+    foreach end [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 100000 \
                    -endpoint_path_count 1 -corner [sta::find_scene $scene]] {
       set pin [get_full_name [$end pin]]
       set slack [$end slack]
@@ -155,7 +172,7 @@ proc misses {margin} {
 # the cell of a path to slow down: a driver on its data path with a slower
 # flavour and the most setup slack at its output, registers included, clock
 # network cells and the tiles left out
-proc choice {drivers} {
+proc choice {drivers {direction slower} {slack_property slack_max}} {
   variable skipped
   variable chosen
   set best ""
@@ -175,11 +192,11 @@ proc choice {drivers} {
       continue
     }
     set master [[$inst getMaster] getName]
-    set target [slower $master]
+    set target [$direction $master]
     if {$target eq ""} {
       continue
     }
-    set slack [get_property $pin slack_max]
+    set slack [get_property $pin $slack_property]
     if {$slack eq "INF"} {
       set slack 1e29
     }
@@ -242,6 +259,44 @@ proc run {} {
     utl::info FLW 961 [format "hold eco round %d: %d endpoints under %s ps, %d swaps tried, %d kept; hold WNS %s ps SS, %s ps FF, TNS %s ps FF; setup WNS %s ps SS" \
       $round [dict size $ends] $hold_margin [llength $moves] [expr {$kept - $before}] \
       [ps [dict get $now slow min wns]] [ps [dict get $now fast min wns]] [ps [dict get $now fast min tns]] [ps [dict get $now slow max wns]]]
+    if {$kept == $before} {
+      break
+    }
+  }
+
+  # Setup misses left at SS get the opposite move: one cell of each path, the
+  # one with the most hold slack, a lower threshold voltage. Neither setup
+  # nor hold may get worse anywhere.
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ends [misses 0 max slow]
+    if {![dict size $ends]} {
+      break
+    }
+    set now [measure]
+    foreach scene {slow fast} {
+      foreach side {max min} {
+        dict set floor $scene $side wns [dict get $now $scene $side wns]
+        dict set floor $scene $side tns [dict get $now $scene $side tns]
+      }
+    }
+    variable chosen {}
+    set moves {}
+    dict for {pin entry} $ends {
+      set move [choice [lindex $entry 1] faster slack_min]
+      if {$move ne ""} {
+        dict set chosen [get_full_name [lindex $move 0]] 1
+        lappend moves $move
+      }
+    }
+    if {![llength $moves]} {
+      break
+    }
+    set before $kept
+    attempt $moves
+    set now [measure]
+    utl::info FLW 966 [format "setup eco round %d: %d endpoints missing at SS, %d swaps tried, %d kept; setup WNS %s ps SS; hold WNS %s ps SS, %s ps FF" \
+      $round [dict size $ends] [llength $moves] [expr {$kept - $before}] \
+      [ps [dict get $now slow max wns]] [ps [dict get $now slow min wns]] [ps [dict get $now fast min wns]]]
     if {$kept == $before} {
       break
     }
