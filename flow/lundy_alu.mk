@@ -188,7 +188,7 @@ alu_final_inputs = $(alu_flow)/final.mk \
 $(eval $(call alu_stage_hash,cts,$(alu_cts_inputs),place,$(alu_layout_dont_use)))
 $(eval $(call alu_stage_hash,grt,$(alu_grt_inputs),cts))
 $(eval $(call alu_stage_hash,route,$(alu_flow)/route.mk,grt,$(alu_route_cores)))
-$(eval $(call alu_stage_hash,eco,$(alu_flow)/eco.tcl,route))
+$(eval $(call alu_stage_hash,eco,$(alu_flow)/eco.tcl $(alu_flow)/eco_apply.tcl,route))
 $(eval $(call alu_stage_hash,final,$(alu_final_inputs),eco))
 
 top-cts: $(alu_stamps)/cts.done
@@ -211,10 +211,12 @@ $(alu_stamps)/route.done: $(alu_stamps)/route.hash $(alu_stamps)/grt.done
 	touch $@
 
 # post-route ECO (flow/lundy_alu/eco.tcl): hold by threshold-voltage swaps on
-# the detailed router's 5_2_route_drt.odb, written as 5_2_route.odb for the
+# the detailed router's 5_2_route_drt.odb; eco_apply.tcl applies them to that
+# database in a session without extraction and writes 5_2_route.odb for the
 # final stage
 $(alu_stamps)/eco.done: $(alu_stamps)/eco.hash $(alu_stamps)/route.done
 	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_flow)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_flow)/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply
 	touch $@
 
 $(alu_stamps)/final.done: $(alu_stamps)/final.hash $(alu_stamps)/eco.done

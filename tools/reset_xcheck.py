@@ -21,8 +21,11 @@ LEVELS = {
         "held": {"scan_en": "0"},
         "idle": {"rst_n": {"iss_valid": "0", "ld_valid": "0", "ex_credit": "0"},
                  "hresetn": {"hsel": "0", "htrans": "0", "hready": "1"}},
+        # scan_out[0] to [79] come from the tiles, black boxes here; the
+        # top's own chains end at [80] to [86] (clk) and [87] (hclk)
         "outputs": {"iss_ready": "rst_n", "ld_ready": "rst_n", "ex_valid": "rst_n",
-                    "hreadyout": "hresetn", "hresp": "hresetn"},
+                    "hreadyout": "hresetn", "hresp": "hresetn",
+                    "scan_out[86:80]": "rst_n", "scan_out[87]": "hresetn"},
         "in_reset": {"iss_ready": "0", "ld_ready": "0", "ex_valid": "0", "hreadyout": "1", "hresp": "0"},
     },
     "lundy_tile": {
@@ -192,8 +195,15 @@ def main():
         ports = read_ports(body)
         for name in [*level["clocks"], *level["resets"], *level["outputs"], *level["held"],
                      *[name for idle in level["idle"].values() for name in idle]]:
-            if name not in ports:
+            # an output may name a slice of a bus port, such as scan_out[86:80]
+            port = re.match(r"(\w+)(?:\[(\d+)(?::(\d+))?\])?$", name)
+            if port is None or port.group(1) not in ports:
                 raise CheckError(f"{args.top} has no port {name}")
+            if port.group(2) is not None:
+                _, msb, lsb = ports[port.group(1)]
+                bits = [int(bit) for bit in port.group(2, 3) if bit is not None]
+                if msb is None or any(not min(msb, lsb) <= bit <= max(msb, lsb) for bit in bits):
+                    raise CheckError(f"{args.top} has no bits {name}")
         with open(f"{work}/reset_xcheck_tb.v", "w") as file:
             file.write(testbench(args.top, ports, level))
 

@@ -19,8 +19,9 @@
 # undone by halves, as flow/vt_recover.tcl does. Misses that swaps cannot
 # close are reported and stay. Setup misses left after that get the opposite
 # move (a lower threshold voltage on the cell with the most hold slack),
-# under the same checks. The result is written as 5_2_route.odb, which the
-# final stage reads.
+# under the same checks. The swaps are written to 5_2_eco_swaps.tcl and
+# applied to the router's database by flow/lundy_alu/eco_apply.tcl, which
+# writes 5_2_route.odb for the final stage.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -112,7 +113,9 @@ proc faster {name} {
 
 # a move is {cell from to}; column 1 undoes it, column 2 applies it
 proc swap {moves column} {
+  variable applied
   foreach move $moves {
+    dict set applied [[sta::sta_to_db_inst [lindex $move 0]] getName] [lindex $move $column]
     if {![replace_cell [lindex $move 0] [lindex $move $column]]} {
       utl::error FLW 962 "hold eco: [get_full_name [lindex $move 0]] was not swapped to [lindex $move $column]"
     }
@@ -209,6 +212,7 @@ proc choice {drivers {direction slower} {slack_property slack_max}} {
 }
 
 proc run {} {
+  variable applied {}
   variable kept 0
   variable undone 0
   variable skipped {}
@@ -324,4 +328,22 @@ proc run {} {
 }
 
 hold_eco::run
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+# Extraction drops the router's patches from the wires in memory, so this
+# session does not write the database. It writes the swaps, each cell with
+# its final master, and flow/lundy_alu/eco_apply.tcl applies them to the
+# router's database in a session of its own.
+set swaps [open $::env(RESULTS_DIR)/5_2_eco_swaps.tcl w]
+puts $swaps "# written by flow/lundy_alu/eco.tcl: the cells whose master the ECO changed"
+set changed 0
+dict for {name master} $hold_eco::applied {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 967 "hold eco: no instance $name"
+  }
+  puts $swaps [list eco_swap $name $master]
+  incr changed
+}
+close $swaps
+utl::info FLW 968 "hold eco: $changed cells with a new master written to 5_2_eco_swaps.tcl"
+
