@@ -128,3 +128,13 @@ worst hold slack at that stage, area is the placed cell area without fill.
      - 0
      - 0
      - 3,970 um2 with taps, 51.9% of the core
+   * - ``top-05-route``
+     - ``d61872a``
+     - top on the views of ``tile-07-clock-slew``, post-route ECO
+     - routed, GDS, sign-off run (FAIL)
+     - +34.6 ps
+     - 0
+     - -26.3 ps (SS), -41.2 ps (FF)
+     - 0
+     - 0
+     - 3,870 um2 of own cells, 464.6 mm of wire

@@ -13,6 +13,8 @@ AHB-Lite. The design is not signed off.
 
 ![The placed top: sixteen tiles in one row, broadcast groups and constant store in the north strip](runs/lundy_alu_placed.png)
 
+![The routed top on M1 to M7, with the tiles' GDS merged](runs/lundy_alu_routed.png)
+
 ![The routed tile on M2 to M5](runs/lundy_tile_routed.png)
 
 The specification is in `doc/` (start at `doc/spec.rst`; ports and
@@ -22,54 +24,66 @@ registers in `doc/interface.rst`, integration rules in
 ## Targets and results
 
 Figures are from the runs named, at the commit given in each run record.
-Timing at placement uses estimated parasitics and ideal clocks.
+Timing at placement uses estimated parasitics and ideal clocks; sign-off
+figures are from `signoff` 1.6d with extracted parasitics.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 937.5 MHz | tile routed: +97.9 ps setup, +7.0 ps hold at sign-off; top after global route: -16.3 ps setup on one endpoint (missed), +3.6 ps hold | `runs/tile-05-outline.rst`, `runs/top-03-route.rst` |
-| Sustained issue | 1 bundle per cycle | 1000 bundles per 1000 cycles | `lundy_alu_tb` workload run, `signoff --only bench` |
+| Core clock, SS 0.63 V 100 C | 937.5 MHz | tile: +120.9 ps setup, +7.2 ps hold at sign-off; top: +34.6 ps setup at sign-off, hold missed (-26.3 ps at SS, -41.2 ps at FF, 257 endpoints at FF) | `runs/tile-07-clock-slew.rst`, `runs/top-05-route.rst` |
+| Sustained issue | 1 bundle per cycle | 1000 bundles per 1000 cycles | `lundy_alu_tb` workload run, `signoff` goals |
 | FMA latency, issue to register write | at most 11 cycles | 9 | `lundy_alu_tb` latency run |
 | Transcendental latency | at most 16 cycles | 11 | `lundy_alu_tb` latency run |
 | Tile size | about 24,000 cells | 30,031 cells at `NUM_REGS` = 12 | `runs/tile-02-placement.rst` |
-| Top's own size | about 14,000 cells | 14,374 cells at synthesis without buffers; 26,486 after the clock tree and repair, 3,282 of them hold buffers | `runs/top-01-placement.rst`, `runs/top-03-route.rst` |
+| Top's own size | about 14,000 cells | 14,374 cells at synthesis without buffers; 29,313 after the clock tree and repair, 2,579 of them hold buffers | `runs/top-01-placement.rst`, `runs/top-05-route.rst` |
 | Outline | 6:1 | 996.300 x 166.050 um, ratio 6.0000 | `runs/top-03-route.rst` |
-| Tile utilization, routed | 52% (50 to 54%) | 51.7% | `runs/tile-05-outline.rst` |
+| Tile utilization, routed | 52% (50 to 54%) | 51.9% | `runs/tile-07-clock-slew.rst` |
 | Channels | at most 10 um | 4.050 um | `runs/top-03-route.rst` |
-| Scan chains | at most 800 flops | tile 549 to 551; top 7 x 622 or 623 and 164 on `hclk` | `runs/tile-05-outline.rst`, `runs/top-03-route.rst` |
-| Tile clock tree | below 150 ps at SS, skew below 30 ps | 154 to 194 ps from the pin (missed), skew 25.8 ps; best trial 157 ps mean | `runs/tile-05-outline.rst`, `runs/tile-06-clock-study.rst` |
+| Scan chains | at most 800 flops | tile 549 to 551; top 621 to 623 on seven `clk` chains and 164 on `hclk` | `runs/tile-05-outline.rst`, `runs/top-05-route.rst` |
+| Tile clock tree | below 150 ps at SS, skew below 30 ps | routed registers 141.1 to 167.3 ps, mean 156.0 ps (missed), skew 26.2 ps; views 136 to 183 ps | `runs/tile-07-clock-slew.rst` |
 | Transcendental accuracy | 1 ulp (SIN, COS: or 2^-12) | worst 0.6327 ulp where above 2^-12 | `runs/xcu_accuracy.txt` |
-| Vt mix | SLVT at most 35%, RVT at least 30% | routed tile 26.1% SLVT, 56.3% RVT; top after global route 19.5% SLVT, 42.7% RVT | `make check-vt-tile`, `runs/top-03-route.rst` |
-| Static IR drop | 2% per rail (tile 0.6%, top 1.4%) | tile 0.292%; top not routed | `runs/tile-05-outline.rst` |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF OPEN, 26 checks pass, electrical open (50 slew pins); top not routed, not run | `runs/tile-05-outline.rst` |
+| Vt mix | SLVT at most 35%, RVT at least 30% | routed tile 26.4% SLVT, 55.7% RVT; routed top 19.4% SLVT, 50.8% RVT | `runs/tile-07-clock-slew.rst`, `runs/top-05-route.rst` |
+| Static IR drop | 2% per rail (tile 0.6%, top 1.4%) | tile 0.291%; top 1.186% (VDD), 1.168% (VSS); sum 1.478% and 1.417% | `runs/tile-07-clock-slew.rst`, `runs/top-05-route.rst` |
+| Die area goal | at most 166,000 um2 | 165,435.6 um2 | `runs/top-05-route.rst` |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF OPEN (electrical: 38 slew pins at 322 ps); top: SIGNOFF FAIL, 25 checks pass; hold, port-register skew, clock slew and slew fail | `runs/tile-07-clock-slew.rst`, `runs/top-05-route.rst` |
 
 ## Status
 
-The figures above are from commit `25e3515` (tile) and `7c544df` (top,
-second pass); this README is at the commit that records them.
+The tile's figures are from commit `6de6766` (`runs/tile-07-clock-slew.rst`),
+the top's from the third pass, flow of commit `d61872a`
+(`runs/top-05-route.rst`); this README is at the commit that records them.
 
 Closed: the specification and review table, the reference model, the
 whole RTL at full size (frozen, see `doc/spec.rst`), both testbenches (all
 runs pass, with 100% line and branch coverage and the mutant bars met at
-both levels), constraints for both modes at both levels, the tile routed to
-GDS and views at 51.7% utilization with a whole sign-off run, the top's
-clock tree to the plan's structure, the project's scan, reset, Vt, IR,
-floorplan and flat-timing scripts with their failing cases, and `make
-signoff`, which rebuilds every level and runs sign-off and those scripts.
+both levels), constraints for both modes at both levels, both levels routed
+to GDS with no router violation and signed off whole in both modes, the
+tile's views, the top's GDS merged with the tiles', DRC and LVS of both
+levels as far as the kit's decks go, the IR sum across the levels, the
+project's scan, reset, Vt, IR, floorplan and flat-timing scripts with their
+failing cases, the top's scan chains ending on reset registers (every
+`scan_out` known after reset), and `make signoff`, which rebuilds every
+level and runs sign-off and those scripts.
 
 Open, each with its row in `signoff/pending`:
 
-- the top's detailed routing: the first pass stopped on about 2,300 M6
-  spacing markers where an M6 power strap ran over the tiles' north pin
-  row; the second pass, with the straps moved, was routing at landing;
-  with it the top's GDS, its sign-off run in both modes, flat timing, the
-  IR sum across levels and the top's layout picture;
-- the top's setup after global route (-16.3 ps on one endpoint; -65.5 ps
-  at the issue and load ports in the first pass, where hold cells on long
-  clock latency take the budget);
-- 50 slew pins on two table-select nets of the tile, 4% over the limit
-  after detailed routing;
-- the tile's clock insertion of 154 to 194 ps against the plan's 150 ps;
-- `scan_out[80]` to `scan_out[87]` of the top unknown after reset.
+- hold at the top after routing (-26.3 ps at SS, -41.2 ps at FF, 257 endpoints at FF), and the port-register skew at
+  SS (77 ps against 53 ps): the routed clock runs 10 to 30% faster per
+  stage on its wires than the estimate the tree was balanced and
+  hold-repaired on. A post-route ECO by threshold-voltage swaps
+  (`flow/lundy_alu/eco.tcl`) took the hold TNS at FF from -13.2 to -5.1 ns
+  and at SS from -140 to -32 ps; the rest needs delay cells, and the clock
+  estimate wants calibrating against the routed tree;
+- clock slew at the top at TT on one leaf net (156 ps against 60 ps);
+- slew at the top: 35 pins after routing, worst the input buffer of
+  `scan_in[39]`, placed 154 um from its pin;
+- slew in the tile: 38 loads of one register-file select net at 322 ps
+  against 320 ps, which repair after global routing passed over;
+- the tile's clock tree above the plan's 150 ps (latest register 167.3 ps).
+
+Flat timing across the hierarchy was run on the routed second pass
+(`runs/flat-01-top-04.rst`): setup +12.6 ps flat at SS; hold as missed at
+the top alone, and -37.8 ps at FF at the tiles' own registers, which the
+tile alone times from its input budgets.
 
 Four mutants survive: two in the FMA (a leading-zero grouping bit and an
 alignment constant), one enable of the transcendental pipeline after reset,
