@@ -141,8 +141,16 @@ modes), 1,350 s, on the database with the ECO applied by
 
 The pending rows for these misses were written while this run was going,
 after it had read ``signoff/pending``, so they count as failed here. A run
-of only those three groups afterwards (``--only slack,clocks,electrical``,
-its own ``--out``) is in the closing section below.
+of only those three groups afterwards (``signoff run signoff/lundy_alu.toml
+--only slack,clocks,electrical --out build/signoff-only/lundy_alu``) read
+the same figures and found each miss listed:
+
+::
+
+    OPEN  slack        24 of 30 items passed
+    OPEN  electrical   7 of 13 items passed
+    OPEN  clocks       12 of 16 items passed
+    SIGNOFF PARTIAL lundy_alu (not signed off): 0 passed; open: slack, clocks, electrical; not run: ...
 
 Against the second pass (``runs/top-04-route.rst``):
 
@@ -214,3 +222,42 @@ edge; the next is a ``BUFx2`` driving ``bc_ctrl[33]`` to four tiles over
 five sinks (two ``u_reset_sync`` registers, three broadcast valid
 registers) lie 250 um apart. Hold and port skew follow from the routed
 clock, as in the second pass.
+
+Flat timing
+-----------
+
+``make check-flat`` timed this pass's final netlist flat with the sixteen
+tiles of ``runs/tile-07-clock-slew.rst`` and both levels' sign-off SPEF, one
+session per mode and corner (``runs/flat-02-top-05.rst``, written by
+``tools/flat_timing.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Flat setup / hold
+     - Top alone
+     - Tile alone
+   * - func, SS
+     - +14.3 / -20.8 ps
+     - +34.6 / -26.3 ps
+     - +120.9 / +25.9 ps
+   * - func, FF
+     - +178.7 / -38.8 ps
+     - +200.4 / -41.2 ps
+     - +278.5 / +7.2 ps
+   * - shift, SS
+     - +243.5 / -20.8 ps
+     - +243.5 / -26.3 ps
+     - +3,769.6 / +25.9 ps
+   * - shift, FF
+     - +574.7 / -38.8 ps
+     - +574.7 / -41.2 ps
+     - +3,851.9 / +7.2 ps
+
+Setup holds flat, 20 ps under the top alone at SS. Hold misses flat at 2
+endpoints at SS and 594 at FF; at the tiles' own registers it is -38.8 ps
+at FF against +7.2 ps in the tile alone, on the paths that the tile alone
+times from its input budgets and that start, flat, at top registers
+clocked earlier than those budgets assume. The script failed the run on
+these misses (exit 1), as it should.

@@ -80,10 +80,11 @@ Open, each with its row in `signoff/pending`:
   against 320 ps, which repair after global routing passed over;
 - the tile's clock tree above the plan's 150 ps (latest register 167.3 ps).
 
-Flat timing across the hierarchy was run on the routed second pass
-(`runs/flat-01-top-04.rst`): setup +12.6 ps flat at SS; hold as missed at
-the top alone, and -37.8 ps at FF at the tiles' own registers, which the
-tile alone times from its input budgets.
+Flat timing across the hierarchy ran on the final netlists of both levels
+(`runs/flat-02-top-05.rst`): setup +14.3 ps flat at SS (20 ps under the top
+alone); hold -20.8 ps at SS and -38.8 ps at FF (594 endpoints), the latter
+at the tiles' own registers on paths that the tile alone times from its
+input budgets.
 
 Four mutants survive: two in the FMA (a leading-zero grouping bit and an
 alignment constant), one enable of the transcendental pipeline after reset,
