@@ -54,10 +54,14 @@ First review
      - Every top ``clk`` flop is clocked at one latency, equal to the
        arrival at the flops inside the tiles.
      - The top's full sign-off run (clocks check) and the flat timing
-       script, not run yet because the top's detailed routing did not
-       converge. After the clock tree the tiles' flops arrive at 809 to
-       818 ps at SS and the top's registers at a mean of 819 ps
-       (``runs/top-03-route.rst``).
+       script, run on the routed third pass: not met after routing. The
+       port registers spread 76.7 ps from their mean at SS (55.8 ps at
+       TT) against 53.3 ps, because the routed clock's wires are 10 to 30%
+       faster per stage than the estimate the tree was balanced on
+       (``runs/top-05-route.rst``, ``runs/flat-02-top-05.rst``). After the
+       clock tree, on the estimate, the fix held: tiles' flops at 809 to
+       818 ps at SS, the top's registers at a mean of 819 ps
+       (``runs/top-03-route.rst``). Open.
    * - R4
      - medium
      - A window of plus or minus 30 ps at the top-to-tile boundary gave
@@ -67,12 +71,13 @@ First review
        10 to 30 ps after the tile's input flops and its capture flops 10 to
        30 ps before the tile's export register. Views are written without
        ``set_driving_cell``, one corner per session.
-     - Flat timing at FF in both modes, not run yet. After the clock tree
-       the groups sit 5.8 ps or more after (launch) and 9.8 ps or more
-       before (capture) the tiles at SS, but at FF some launch groups are
-       up to 11.9 ps early and some capture groups 10.9 ps late. Repair
-       added 5,748 hold buffers, most of them at the top's ports
-       (``runs/top-03-route.rst``).
+     - Flat timing at FF in both modes, run on the final netlists: not
+       met. Hold flat is -38.8 ps at FF at the tiles' own registers (+7.2
+       ps in the tile alone), on paths from top registers that the routed
+       clock makes earlier than planned (``runs/flat-02-top-05.rst``). The
+       third pass added 2,579 hold buffers before routing and 1,862
+       threshold-voltage swaps after it (``runs/top-05-route.rst``). Open,
+       with the clock estimate of R3.
    * - R5
      - medium
      - A credit count fixed at 8 overflowed a shallower receiver, and a
