@@ -56,7 +56,8 @@ Closed: the specification and review table, the reference model, the
 whole RTL at full size (frozen, see `doc/spec.rst`), both testbenches (all
 runs pass, with 100% line and branch coverage and the mutant bars met at
 both levels), constraints for both modes at both levels, both levels routed
-to GDS with no router violation and signed off whole in both modes, the
+to GDS with no router violation and run through the whole sign-off in both
+modes (neither passes: see below), the
 tile's views, the top's GDS merged with the tiles', DRC and LVS of both
 levels as far as the kit's decks go, the IR sum across the levels, the
 project's scan, reset, Vt, IR, floorplan and flat-timing scripts with their
@@ -64,10 +65,13 @@ failing cases, the top's scan chains ending on reset registers (every
 `scan_out` known after reset), and `make signoff`, which rebuilds every
 level and runs sign-off and those scripts.
 
-Open, each with its row in `signoff/pending`:
+Open, each with its row in `signoff/pending`. The top's whole sign-off run
+(`--record`) read that list before its rows were written, so its verdict is
+FAIL; a run of the three groups afterwards shows them open.
 
-- hold at the top after routing (-26.3 ps at SS, -41.2 ps at FF, 257 endpoints at FF), and the port-register skew at
-  SS (77 ps against 53 ps): the routed clock runs 10 to 30% faster per
+- hold at the top after routing (-26.3 ps at SS, -41.2 ps at FF, 257
+  endpoints at FF), and the port-register skew at SS (77 ps against 53 ps,
+  and 56 ps at TT): the routed clock runs 10 to 30% faster per
   stage on its wires than the estimate the tree was balanced and
   hold-repaired on. A post-route ECO by threshold-voltage swaps
   (`flow/lundy_alu/eco.tcl`) took the hold TNS at FF from -13.2 to -5.1 ns
