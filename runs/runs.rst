@@ -131,7 +131,7 @@ worst hold slack at that stage, area is the placed cell area without fill.
    * - ``top-05-route``
      - ``d61872a``
      - top on the views of ``tile-07-clock-slew``, post-route ECO
-     - routed, GDS, sign-off run (FAIL)
+     - routed, GDS, sign-off run (OPEN)
      - +34.6 ps
      - 0
      - -26.3 ps (SS), -41.2 ps (FF)

@@ -140,8 +140,19 @@ modes), 1,350 s, on the database with the ECO applied by
     SIGNOFF FAIL lundy_alu (not signed off): 25 passed; failed: slack, clocks, electrical; open: levels
 
 The pending rows for these misses were written while this run was going,
-after it had read ``signoff/pending``, so they count as failed here. A run
-of only those three groups afterwards (``signoff run signoff/lundy_alu.toml
+after it had read ``signoff/pending``, so they count as failed here. The
+whole run was then repeated on the same database with the rows in place
+(``-j 14 --record``, commit ``b625d34``), with the same figures:
+
+::
+
+    OPEN  electrical   7 of 13 items passed
+    OPEN  slack        24 of 30 items passed
+    OPEN  clocks       12 of 16 items passed
+    SIGNOFF OPEN lundy_alu (not signed off): 25 passed; open: slack, clocks, electrical, levels
+
+Before that repeat, a run
+of only those three groups (``signoff run signoff/lundy_alu.toml
 --only slack,clocks,electrical --out build/signoff-only/lundy_alu``) read
 the same figures and found each miss listed:
 

@@ -44,7 +44,7 @@ figures are from `signoff` 1.6d with extracted parasitics.
 | Vt mix | SLVT at most 35%, RVT at least 30% | routed tile 26.4% SLVT, 55.7% RVT; routed top 19.4% SLVT, 50.8% RVT | `runs/tile-07-clock-slew.rst`, `runs/top-05-route.rst` |
 | Static IR drop | 2% per rail (tile 0.6%, top 1.4%) | tile 0.291%; top 1.186% (VDD), 1.168% (VSS); sum 1.478% and 1.417% | `runs/tile-07-clock-slew.rst`, `runs/top-05-route.rst` |
 | Die area goal | at most 166,000 um2 | 165,435.6 um2 | `runs/top-05-route.rst` |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF OPEN (electrical: 38 slew pins at 322 ps); top: SIGNOFF FAIL, 25 checks pass; hold, port-register skew, clock slew and slew fail | `runs/tile-07-clock-slew.rst`, `runs/top-05-route.rst` |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF OPEN (electrical: 38 slew pins at 322 ps); top: SIGNOFF OPEN, 25 checks pass; hold, port-register skew, clock slew and slew open, and levels (the tile is open) | `runs/tile-07-clock-slew.rst`, `runs/top-05-route.rst` |
 
 ## Status
 
@@ -65,9 +65,8 @@ failing cases, the top's scan chains ending on reset registers (every
 `scan_out` known after reset), and `make signoff`, which rebuilds every
 level and runs sign-off and those scripts.
 
-Open, each with its row in `signoff/pending`. The top's whole sign-off run
-(`--record`) read that list before its rows were written, so its verdict is
-FAIL; a run of the three groups afterwards shows them open.
+Open, each with its row in `signoff/pending` (both levels' whole sign-off
+runs end SIGNOFF OPEN):
 
 - hold at the top after routing (-26.3 ps at SS, -41.2 ps at FF, 257
   endpoints at FF), and the port-register skew at SS (77 ps against 53 ps,
