@@ -82,6 +82,11 @@ runs end SIGNOFF OPEN):
 - slew in the tile: 38 loads of one register-file select net at 322 ps
   against 320 ps, which repair after global routing passed over;
 - the tile's clock tree above the plan's 150 ps (latest register 167.3 ps).
+- the project's floorplan checks on the routed databases: the tile's fails
+  its port-register strips (321 and 343 other movable cells counted inside,
+  not yet classified), the top's fails its pin check, which was not updated
+  when `ld_lane_mask[i]` moved under tile `i`, and then stops on a Tcl error
+  in its routing-layer part.
 
 Flat timing across the hierarchy ran on the final netlists of both levels
 (`runs/flat-02-top-05.rst`): setup +14.3 ps flat at SS (20 ps under the top
