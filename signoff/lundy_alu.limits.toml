@@ -84,3 +84,7 @@ max = 11
 [[goal]]
 figure = "bench_xcu_latency_cycles"  # issue port to register write
 max = 16
+
+[[goal]]
+figure = "die_area_um2"              # 6:1 outline at RTL freeze: 16 tiles of 58.320 x 138.240 um at 52% routed utilization, 4.05 um channels
+max = 166000

@@ -6,12 +6,6 @@ design = "designs/lundy_alu.json"
 [vars]
 views = "routed"
 
-# the die as fixed at the RTL freeze: sixteen 58.320 x 138.240 um tiles,
-# channels and strips at 6:1 (996.300 x 166.050 um)
-[[goal]]
-figure = "die_area_um2"
-max = 166000
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in[80]", "scan_in[81]", "scan_in[82]", "scan_in[83]", "scan_in[84]", "scan_in[85]", "scan_in[86]", "scan_in[87]",
