@@ -149,8 +149,13 @@ $(tile_stamps)/views.done: $(tile_stamps)/views.hash $(tile_stamps)/final.done
 	touch $@
 
 # checks and reports
+# The floorplan check judges the placed tile, or the stage that
+# TILE_CHECK_STAGE names (sign-off sets 6_final).
+TILE_CHECK_STAGE ?= 3_place
 tile-check: $(tile_stamps)/place.done
-	$(tile_orfs) run RUN_SCRIPT=$(CURDIR)/tools/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	$(tile_orfs) run RUN_SCRIPT=$(CURDIR)/tools/check_floorplan.tcl \
+		RUN_LOG_NAME_STEM=$(firstword $(subst _, ,$(TILE_CHECK_STAGE)))_check_floorplan \
+		CHECK_INPUT=$(tile_results)/$(TILE_CHECK_STAGE).odb
 
 tile_modes = flow func shift
 tile-timing: $(tile_stamps)/place.done

@@ -21,7 +21,11 @@ along the north edge, the register file below it, then the swizzle
 crossbars, then the FMA slices with the transcendental unit beside them, and
 the load and export registers along the south edge. Every port register is
 fenced into a strip eight rows deep along its edge, so that the top's 60%
-budget outside the tile holds.
+budget outside the tile holds. The port registers include the clock gate of
+each edge, whose enable comes straight from a port. A strip holds no other
+logic cell, and clock, repair and hold buffers are kept out of it as well.
+After routing it also contains well taps, fill and decap, which have no
+signal pins.
 
 The tile's routed utilization must be 52% (50 to 54%), measured as the area
 of every cell but fill and decap over the core area.
@@ -92,12 +96,52 @@ channels, the strips and the margins, at a ratio of exactly 6:1.
 The issue pins and the decoder sit at the centre of the north edge. The
 broadcast runs east and west along the north strip to the four stage-B
 groups, one over the middle of each group of four tiles, and each group
-feeds its four tiles' north edges. Each tile's load and export data pins lie
-straight below it on the south edge, with the top's registers for that lane
-between them in the south strip, and so does its bit of ``ld_lane_mask``,
-which enables that lane's clock gate. The shared load and export control
-sits at the centre of the south strip. The AHB slave, the reset synchronizer and the
-counters sit at the west end of the north strip, next to the west pins.
+feeds its four tiles' north edges. The control registers, the counters and
+the ``clk`` side of the AHB handshake stand just west of the centre group,
+because the counters' read path runs between two handshake registers in one
+cycle. The AHB slave and the reset synchronizer sit at the west end of the
+north strip, next to the west pins.
+
+Each lane's pins lie straight below its tile on the south edge, each at the
+x of the tile pin it serves. The top's load and export registers for that
+lane stand between them in the south strip. The lane's bit of
+``ld_lane_mask`` enables that lane's clock gate, so it enters beside the
+tile's ``ld_valid`` pin. The shared load and export control sits at the
+centre of the south strip. Pins on the north and south edges are on M5, and
+pins on the west edge are on M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Place
+   * - ``iss_valid``, ``iss_ready``, ``iss_lane_mask``, ``iss_bundle``
+     - north
+     - centre
+   * - ``ld_data[64i+b]``, ``ex_data[64i+b]``
+     - south
+     - under tile i, at its ``ld_data[b]`` and ``ex_data[b]``
+   * - ``ld_lane_mask[i]``
+     - south
+     - under tile i, at its ``ld_valid``
+   * - ``scan_in[5i+c]``, ``scan_out[5i+c]`` (tile chains)
+     - south
+     - under tile i, at its ``scan_in[c]`` and ``scan_out[c]``
+   * - ``ld_valid``, ``ld_ready``, ``ld_reg``, ``ld_wmask``, ``ex_valid``,
+       ``ex_credit``, ``scan_in[80:86]``, ``scan_out[80:86]``
+     - south
+     - centre
+   * - ``scan_in[87]``, ``scan_out[87]`` (the ``hclk`` chain)
+     - south
+     - west end
+   * - ``clk``, ``rst_n``, ``scan_en``, ``hclk``, ``hresetn`` and the
+       AHB-Lite slave port
+     - west
+     - beside the north strip
+
+A pin at the centre lies within a tenth of the die width (99.6 um) of the
+middle of its edge.
 
 The top routes signals on M1 to M7. Over the tiles it uses M6 and M7 for
 power, the clock trunk and the broadcast trunks, and M8 and M9 carry its

@@ -133,8 +133,13 @@ $(alu_stamps)/place.done: $(alu_stamps)/place.hash $(alu_stamps)/floorplan.done
 	touch $@
 
 # checks and reports
+# The floorplan check judges the placed top, or the stage that
+# TOP_CHECK_STAGE names (sign-off sets 6_final).
+TOP_CHECK_STAGE ?= 3_place
 top-check: $(alu_stamps)/place.done
-	$(alu_orfs) run RUN_SCRIPT=$(alu_root)/tools/check_floorplan_top.tcl RUN_LOG_NAME_STEM=3_check_floorplan
+	$(alu_orfs) run RUN_SCRIPT=$(alu_root)/tools/check_floorplan_top.tcl \
+		RUN_LOG_NAME_STEM=$(firstword $(subst _, ,$(TOP_CHECK_STAGE)))_check_floorplan \
+		CHECK_INPUT=$(alu_results)/$(TOP_CHECK_STAGE).odb
 
 top-timing: $(alu_stamps)/place.done
 	$(alu_orfs) run RUN_SCRIPT=$(alu_flow)/timing.tcl RUN_LOG_NAME_STEM=3_timing_flow ALU_MODE=flow

@@ -17,4 +17,8 @@ signoff-tile:
 signoff-top:
 	signoff run signoff/lundy_alu.toml -j $(SIGNOFF_CORES) --out build/signoff/lundy_alu
 
+# The floorplan checks judge the routed databases here, while CI runs them on
+# the placed ones.
+signoff-checks: TILE_CHECK_STAGE = 6_final
+signoff-checks: TOP_CHECK_STAGE = 6_final
 signoff-checks: checks tile-check top-check check-flat

@@ -101,8 +101,23 @@ if {$routed} {
 judge keep-out [expr {[llength $outside] == 0}] \
   "[llength $outside] cells outside the core[expr {[llength $outside] ? ", for example [lrange $outside 0 2]" : ""}]"
 
-# Port registers stand in fenced strips along their edges, which hold no other
-# movable cell.
+# Port registers stand in fenced strips along their edges. Besides them a
+# strip may hold taps, and fill and decap once routed, which are told apart by
+# their masters. Any other cell that overlaps a strip counts, fixed or not.
+set physical [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)]
+proc physical_only {master} {
+  global physical
+  if {[$master getName] ni $physical && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+    return 0
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set fences {}
 foreach region [$block getRegions] {
   set box [lindex [$region getBoundaries] 0]
@@ -113,19 +128,26 @@ foreach region [$block getRegions] {
     }
   }
   set astray 0
-  set intruders 0
+  set fillers 0
+  set intruders {}
   foreach inst [$block getInsts] {
     set cell [$inst getBBox]
-    set inside [expr {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] \
-      && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]}]
     if {[dict exists $members [$inst getName]]} {
-      incr astray [expr {!$inside}]
-    } elseif {$inside && ![$inst isFixed]} {
-      incr intruders
+      incr astray [expr {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] \
+        || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]}]
+    } elseif {[$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin] \
+        && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]} {
+      if {[physical_only [$inst getMaster]]} {
+        incr fillers
+      } else {
+        lappend intruders "[$inst getName] ([[$inst getMaster] getName])"
+      }
     }
   }
-  lappend fences "[$region getName]: [dict size $members] flops, $astray outside, $intruders others inside"
-  if {[dict size $members] == 0 || $astray || $intruders} {
+  set text "[$region getName]: [dict size $members] port registers, $astray outside, $fillers taps, fill and decap"
+  append text ", [llength $intruders] others inside[expr {[llength $intruders] ? " [lrange $intruders 0 2]" : ""}]"
+  lappend fences $text
+  if {[dict size $members] == 0 || $astray || [llength $intruders]} {
     set fence_fault 1
   }
 }

@@ -173,6 +173,9 @@ foreach bterm [$block getBTerms] {
     } elseif {[regexp {^(ld|ex)_data\[(\d+)\]$} $name -> unit bit]} {
         set want south
         set lane [expr {$bit / 64}]
+    } elseif {[regexp {^ld_lane_mask\[(\d+)\]$} $name -> bit]} {
+        set want south
+        set lane $bit
     } elseif {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction bit]} {
         set want south
         if {$bit < 5 * $::env(ALU_TILES)} {
@@ -210,7 +213,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 judge pins [expr {![llength $wrong]}] \
-    "$checked signal pins: issue north centre, lanes under their tiles, load and export control and the top's chains south centre, ahb and clocks west [lrange $wrong 0 5]"
+    "$checked signal pins: issue north centre, lane data, lane masks and tile chains under their tiles, load and export control and the top's chains south centre, ahb and clocks west [lrange $wrong 0 5]"
 
 # the source of a clock pin, through buffers and clock gates
 proc clock_source {iterm} {
@@ -375,46 +378,97 @@ foreach inst [$block getInsts] {
 judge regions [expr {![llength $astray]}] \
     "$placed lane, group and issue registers where the data flows [llength $astray] astray [lrange $astray 0 2]"
 
-# routing layers: signals up to the flow's top layer, supply straps and pins on M9, tile supplies on M5
-set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+# routing layers: signals on M1 to M7, the mesh on M8 and M9, the tiles on M1 to M5
+set signal_top [[$tech findLayer M7] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
+set routed 0
 set high {}
+set straps {}
 foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    set levels {}
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
             if {[$shape isVia]} {
-                continue
-            }
-            if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-                lappend high [$net getName]
-                break
+                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+                lappend levels [[$via getTopLayer] getRoutingLevel]
+            } else {
+                lappend levels [[$shape getTechLayer] getRoutingLevel]
+                if {$supply} {
+                    dict set straps "[$net getName]:[[$shape getTechLayer] getName]" 1
+                }
             }
         }
     }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        incr routed
+        $decoder begin $wire
+        for {set opcode [$decoder next]} {$opcode != $::odb::dbWireDecoder_END_DECODE} {set opcode [$decoder next]} {
+            if {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+                lappend levels [[[$decoder getTechVia] getTopLayer] getRoutingLevel]
+            } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+                lappend levels [[[$decoder getVia] getTopLayer] getRoutingLevel]
+            } elseif {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                    $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_RECT]} {
+                lappend levels [[$decoder getLayer] getRoutingLevel]
+            }
+        }
+    }
+    if {!$supply && [llength $levels] && [tcl::mathfunc::max {*}$levels] > $signal_top} {
+        lappend high "[$net getName] on M[tcl::mathfunc::max {*}$levels]"
+    }
 }
+$decoder -delete
+judge signal-layers [expr {$::env(MAX_ROUTING_LAYER) eq "M7" && ![llength $high]}] \
+    "MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER), $routed routed nets[expr {$routed ? "" : " (not routed yet)"}], [llength $high] signal nets above M7 [lrange $high 0 4]"
+
 set supply_pins {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         lappend supply_pins "[$bterm getName]:[layer_of $bterm]"
     }
 }
+set mesh_ok [expr {[llength $supply_pins] == 2 && [lsearch -not -glob $supply_pins *:M9] < 0}]
+foreach supply {VDD VSS} {
+    foreach layer {M8 M9} {
+        if {![dict exists $straps $supply:$layer]} {
+            set mesh_ok 0
+        }
+    }
+}
+judge supply-layers $mesh_ok \
+    "supply pins [join $supply_pins { }], straps on [lsort [lsearch -all -inline -regexp [dict keys $straps] {:M[89]$}]] (VDD and VSS on M8 and M9)"
+
+# The tile's view may use nothing above M5, since the top routes over it.
 set tile_supply {}
-foreach mterm [[[ord::get_db] findMaster lundy_tile] getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} {
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
+set tile_layers {}
+set tile_master [[ord::get_db] findMaster lundy_tile]
+foreach mterm [$tile_master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            dict set tile_layers [[$box getTechLayer] getName] 1
+            if {[$mterm getSigType] in {POWER GROUND}} {
                 dict set tile_supply "[$mterm getName]:[[$box getTechLayer] getName]" 1
             }
         }
     }
 }
-set supply_ok [expr {[llength $supply_pins] == 2 && [lsearch -not -glob $supply_pins *:M9] < 0}]
-set tile_ok [expr {[llength [dict keys $tile_supply]] == 2 && [lsearch -not -glob [dict keys $tile_supply] *:M5] < 0}]
-judge layers [expr {$::env(MAX_ROUTING_LAYER) eq "M7" && ![llength $high] && $supply_ok && $tile_ok}] \
-    "signals up to $::env(MAX_ROUTING_LAYER) ([llength $high] nets above), supply pins [join $supply_pins { }], tile supplies [join [dict keys $tile_supply] { }]"
+foreach box [$tile_master getObstructions] {
+    dict set tile_layers [[$box getTechLayer] getName] 1
+}
+set tile_routing [lsort [lmap name [dict keys $tile_layers] {
+    if {[[$tech findLayer $name] getType] ne "ROUTING"} continue
+    set name
+}]]
+set tile_high [lmap name $tile_routing {
+    if {[[$tech findLayer $name] getRoutingLevel] <= [[$tech findLayer M5] getRoutingLevel]} continue
+    set name
+}]
+set tile_ok [expr {[llength $tile_routing] && ![llength $tile_high] \
+    && [llength [dict keys $tile_supply]] == 2 && [lsearch -not -glob [dict keys $tile_supply] *:M5] < 0}]
+judge tile-layers $tile_ok \
+    "lundy_tile pins and obstructions on [join $tile_routing { }] (M1 to M5), supply pins [join [dict keys $tile_supply] { }]"
 
 if {$failures} {
     puts "floorplan check: $failures failed"
