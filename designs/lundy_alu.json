@@ -67,6 +67,7 @@
       "+test=credits",
       "+test=resets",
       "+test=clock_stop",
+      "+test=ahb_reset_stop",
       "+test=ahb",
       "+test=loads",
       "+test=lanes",

@@ -216,7 +216,19 @@ Found during design
        ``clk`` resumes within its 16-cycle window, the core acknowledges the
        first request, and the second access completes with OKAY although
        the core never took it.
-     - Open. A sequence bit carried with the request and returned with the
-       acknowledge would close it. The case needs ``hresetn`` while
-       ``clk`` is stopped in a window of one ``clk`` cycle.
-     - Not tested. Found by reasoning about the RTL.
+     - A sequence bit is carried with each request, and the core returns
+       the bit of the request it took. An acknowledge with the other bit
+       ends the access with ERROR, never OKAY. The RTL was changed after
+       the freeze for this case.
+     - ``lundy_alu_tb`` run ``test=ahb_reset_stop``: ``clk`` stopped 0 to 9
+       ``clk`` edges after the request of a write to ``LANE_EN`` or a constant
+       rises, ``hresetn`` for 4 ``hclk`` cycles, a write to the other register,
+       ``clk`` restarted within and after the 16-cycle window, both registers
+       read back. On the RTL without the sequence bit, the stop 3 edges after
+       the request completes the second write with OKAY although it never took
+       effect, with either register second. With the sequence bit, that access
+       ends with ERROR after 6 wait states, its write does not take effect and
+       the run passes. A narrower window, ``clk`` resumed within about two
+       ``hclk`` cycles of the second launch, gives ERROR with the write taken,
+       as the specification allows; it was seen in a unit-level sweep of the
+       two crossing modules, not in this run.

@@ -361,7 +361,25 @@ cross through a four-phase handshake (``lundy_handshake``): the AHB side
 raises a request with the address, the operation and the write data held in
 payload registers, the core domain takes it, answers with an acknowledge
 and holds the read data stable until the request falls. The AHB side
-completes the transfer with OKAY once it has seen the acknowledge.
+completes the transfer with OKAY once it has seen the acknowledge for that
+request.
+
+Every request carries a sequence bit in its payload. When the core domain
+takes a request it stores the request's bit in a register that ``rst_n``
+clears to 0. The AHB side sees that register through a two-flop
+synchronizer that ``hresetn`` does not reset, and at each launch it sets the
+new request's bit to the complement of the synchronized value. An
+acknowledge completes the transfer with OKAY only if the synchronized bit
+then equals the bit of the current request. An acknowledge with the other
+bit answers a request launched before an AHB reset (see `AHB reset`_). It
+still ends the four-phase cycle and the request falls, and the current
+access ends with ERROR. Its write normally does not take effect. If ``clk``
+resumes within about two ``hclk`` cycles of the next launch, though, the core
+domain can end the old acknowledge and take the new request before the AHB
+side has seen the old acknowledge, and the write then takes effect whole
+although the access ended with ERROR. As after a timeout, an access that
+ended with ERROR may therefore have taken effect, and one that ended with
+OKAY always has.
 
 A write takes effect in the core domain at one ``clk`` edge, before the
 transfer completes. A bundle accepted after the transfer has completed uses
@@ -380,6 +398,7 @@ An access that needs the core domain ends with ERROR:
   (``STATUS`` bit 0);
 - at once, if an earlier request is still outstanding after a timeout or a
   core reset (``STATUS`` bit 1);
+- as soon as it sees an acknowledge with the other sequence bit;
 - after 16 ``hclk`` cycles of its data phase without an acknowledge, for
   example with ``clk`` stopped.
 
@@ -428,6 +447,19 @@ reset makes the constant holding register invalid and drops an outstanding
 request. A write whose request was already raised may or may not take effect
 in the core domain, but if it does, it takes effect whole. The core domain
 keeps running with the ``LANE_EN`` and constants it has.
+
+The dropped request may already have been taken by the core domain but not
+yet acknowledged, for example when ``clk`` stops between the take and the
+acknowledge. The handshake then looks idle to the AHB side, which launches
+the next access with the other sequence bit. The acknowledge that arrives
+when ``clk`` resumes belongs to the dropped request, so the next access ends
+with ERROR, and its write does not take effect except in the window above. If the next access has
+already timed out when ``clk`` resumes, the acknowledge still ends its
+handshake, and its write does not take effect either. The dropped write may
+still take effect when ``clk`` resumes, and then takes effect whole. If the
+core domain had not yet taken the dropped request, the next access carries
+the same sequence bit and is taken in its place. After ``hresetn``, no
+access completes with OKAY unless the core domain took that access.
 
 Tile ports
 ----------

@@ -21,8 +21,10 @@ module lundy_ahb_slave (
   output logic [31:0] payload_data,
   output logic [31:0] payload_low_data,
   output logic        payload_full,
+  output logic        payload_sequence,
   input  logic        request,
   input  logic        acknowledge,
+  input  logic        taken_sequence,
   input  logic        core_in_reset,
   input  logic [31:0] core_read_data
 );
@@ -44,7 +46,9 @@ module lundy_ahb_slave (
   logic        error_first;
   logic        take_address;
   logic        refuse;
+  logic        answered;
   logic        complete;
+  logic        stray_acknowledge;
   logic        abandon;
   logic        launch_full;
   logic        read_load;
@@ -92,9 +96,15 @@ module lundy_ahb_slave (
   assign refuse        = address_error | (needs_core & (core_in_reset | stale));
 
   // core-domain access in its data phase, abandoned after 16 cycles
-  assign complete = waiting & request & acknowledge;
-  assign abandon  = waiting & ~complete & (core_in_reset | (wait_count == 4'd15));
+  assign answered = waiting & request & acknowledge;
+  assign complete = answered & (taken_sequence == payload_sequence);
+  assign abandon  = waiting & ~answered & (core_in_reset | (wait_count == 4'd15));
   assign launch   = waiting & ~complete & ~abandon & ~request & ~acknowledge;
+
+  // An acknowledge with the other sequence bit belongs to a request that
+  // hresetn dropped after the core took it. It still ends the handshake, but
+  // the current access was never taken and ends with ERROR.
+  assign stray_acknowledge = answered & ~complete;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -106,7 +116,7 @@ module lundy_ahb_slave (
       if (complete) begin
         hreadyout <= 1'b1;
         waiting   <= 1'b0;
-      end else if (abandon) begin
+      end else if (abandon || stray_acknowledge) begin
         hresp   <= 1'b1;
         waiting <= 1'b0;
       end else begin
@@ -193,6 +203,7 @@ module lundy_ahb_slave (
     payload_data     <= hwdata;
     payload_low_data <= hold_data;
     payload_full     <= launch_full;
+    payload_sequence <= ~taken_sequence;
   end
 
   // read data

@@ -81,8 +81,10 @@ module lundy_alu (
   logic [31:0]       payload_data;
   logic [31:0]       payload_low_data;
   logic              payload_full;
+  logic              payload_sequence;
   logic              request;
   logic              acknowledge;
+  logic              taken_sequence;
   logic              core_in_reset;
   logic [31:0]       core_read_data;
 
@@ -232,8 +234,10 @@ module lundy_alu (
     .payload_data     (payload_data),
     .payload_low_data (payload_low_data),
     .payload_full     (payload_full),
+    .payload_sequence (payload_sequence),
     .request          (request),
     .acknowledge      (acknowledge),
+    .taken_sequence   (taken_sequence),
     .core_in_reset    (core_in_reset),
     .core_read_data   (core_read_data)
   );
@@ -251,8 +255,10 @@ module lundy_alu (
     .payload_data     (payload_data),
     .payload_low_data (payload_low_data),
     .payload_full     (payload_full),
+    .payload_sequence (payload_sequence),
     .request          (request),
     .acknowledge      (acknowledge),
+    .taken_sequence   (taken_sequence),
     .core_in_reset    (core_in_reset),
     .read_data        (core_read_data),
     .access           (access),

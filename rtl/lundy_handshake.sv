@@ -11,8 +11,10 @@ module lundy_handshake (
   input  logic [31:0] payload_data,
   input  logic [31:0] payload_low_data,
   input  logic        payload_full,
+  input  logic        payload_sequence,
   output logic        request,
   output logic        acknowledge,
+  output logic        taken_sequence,
   output logic        core_in_reset,
   output logic [31:0] read_data,
   output logic        access,
@@ -27,6 +29,7 @@ module lundy_handshake (
   logic request_sync;
   logic take;
   logic acknowledge_core;
+  logic taken_sequence_core;
   logic running_sync;
   logic capture_clk;
   logic read_clk;
@@ -52,11 +55,15 @@ module lundy_handshake (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      access           <= 1'b0;
-      acknowledge_core <= 1'b0;
+      access              <= 1'b0;
+      acknowledge_core    <= 1'b0;
+      taken_sequence_core <= 1'b0;
     end else begin
-      access           <= take;
-      acknowledge_core <= access | (acknowledge_core & request_sync);
+      access              <= take;
+      acknowledge_core    <= access | (acknowledge_core & request_sync);
+      if (take) begin
+        taken_sequence_core <= payload_sequence;
+      end
     end
   end
 
@@ -95,6 +102,18 @@ module lundy_handshake (
     .rst_n    (1'b1),
     .async_in (acknowledge_core),
     .sync_out (acknowledge)
+  );
+
+  // Every request carries a sequence bit, and the core returns the bit of
+  // the last request it took. An acknowledge whose bit differs from the
+  // current request's answers a request that hresetn dropped after the
+  // take. This synchronizer is not reset by hresetn either, because the
+  // next launch must carry the complement of the bit the core holds.
+  lundy_sync u_sequence_sync (
+    .clk      (hclk),
+    .rst_n    (1'b1),
+    .async_in (taken_sequence_core),
+    .sync_out (taken_sequence)
   );
 
   lundy_sync u_status_sync (

@@ -26,12 +26,17 @@ reason = "four-phase handshake request and acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_handshake.taken_sequence_core"]
+reason = "sequence bit of the last request the core took, changed at the take one clk cycle before the acknowledge rises"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_reset_sync.rst_north_n"]
 reason = "core reset status into the hclk domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_slave.payload_write", "u_ahb_slave.payload_low_data", "u_ahb_slave.payload_full", "u_ahb_slave.payload_data", "u_ahb_slave.payload_address"]
+from = ["u_ahb_slave.payload_write", "u_ahb_slave.payload_low_data", "u_ahb_slave.payload_full", "u_ahb_slave.payload_data", "u_ahb_slave.payload_address", "u_ahb_slave.payload_sequence"]
 reason = "payload held from launch until acknowledged, captured on the synchronized request"
 
 [[crossing]]

@@ -2214,6 +2214,176 @@ module lundy_alu_tb;
     stop_traffic();
   endtask
 
+  // stop points and outcomes of the access after an AHB reset with clk stopped
+  localparam int STOP_LAST = 9;
+  localparam int S_OKAY_WRITTEN = 0;
+  localparam int S_OKAY_LOST = 1;
+  localparam int S_ERROR_LOST = 2;
+  localparam int S_ERROR_WRITTEN = 3;
+  localparam int S_TIMEOUT_LOST = 4;
+  localparam int S_TIMEOUT_WRITTEN = 5;
+  localparam string STOP_OUTCOME [6] = '{"OKAY and written", "OKAY but not written", "ERROR and not written",
+                                         "ERROR but written", "timeout and not written", "timeout and written"};
+
+  // one write to LANE_EN and one to CONST_entry_HI, in either order
+  task automatic reset_stop_round(input int stop, input bit late, input bit lane_first, input int entry,
+                                  output int outcome);
+    logic [15:0] lane_old = 16'(rand64());
+    logic [15:0] lane_new = lane_old ^ (16'(rand64()) | 16'h0101);
+    logic [63:0] const_old = rand_vec4(1);
+    logic [63:0] const_new = const_old ^ (rand64() | 64'h0001_0001_0001_0001);
+    logic [63:0] const_second = {const_new[63:32], const_old[31:0]};
+    logic [31:0] lane_read;
+    logic [31:0] upper_read;
+    logic [31:0] lower_read;
+    logic [63:0] const_read;
+    ahb_transfer first;
+    ahb_transfer second;
+    bit first_new;
+    bit first_old;
+    bit second_new;
+    bit second_old;
+    string first_name = lane_first ? "LANE_EN" : $sformatf("CONST_%0d", entry);
+    string second_name = lane_first ? $sformatf("CONST_%0d_HI", entry) : "LANE_EN";
+    string restart;
+    string first_result;
+    string second_result;
+
+    // known starting values, handshake idle
+    set_lane_en(lane_old);
+    set_const(entry, const_old);
+    if (!lane_first)
+      ahb_write(const_addr(entry, 1'b0), const_new[31:0]);
+    wait_hclk(8);
+
+    // first write, then clk stopped
+    if (lane_first) begin
+      first = make_transfer({20'h0, A_LANE_EN}, 1'b1, {16'(rand64()), lane_new});
+      second = make_transfer(const_addr(entry, 1'b1), 1'b1, const_new[63:32]);
+    end else begin
+      first = make_transfer(const_addr(entry, 1'b1), 1'b1, const_new[63:32]);
+      second = make_transfer({20'h0, A_LANE_EN}, 1'b1, {16'(rand64()), lane_new});
+    end
+    ahb_q.push_back(first);
+    while (ahb_dp != first && !first.done)
+      @(posedge hclk);
+
+    // The request rises at the hclk edge after the address phase is sampled,
+    // and the clk edges are counted from there.
+    @(posedge hclk);
+    repeat (stop)
+      @(posedge clk);
+    clk_run = 1'b0;
+
+    // AHB reset, then the second write in the first cycle after it
+    ahb_reset(4);
+    ahb_q.push_back(second);
+    while (ahb_dp != second && !second.done)
+      @(posedge hclk);
+    if (late)
+      while (!second.done)
+        @(posedge hclk);
+    else
+      wait_hclk(3);
+    start_clk();
+    while (!second.done)
+      @(posedge hclk);
+    settle_ahb();
+    wait_hclk(4);
+
+    // read back
+    ahb_read({20'h0, A_LANE_EN}, lane_read);
+    ahb_read(const_addr(entry, 1'b1), upper_read);
+    ahb_read(const_addr(entry, 1'b0), lower_read);
+    const_read = {upper_read, lower_read};
+    if (lane_first) begin
+      first_new = lane_read[15:0] === lane_new;
+      first_old = lane_read[15:0] === lane_old;
+      second_new = const_read === const_second;
+      second_old = const_read === const_old;
+    end else begin
+      first_new = const_read === const_new;
+      first_old = const_read === const_old;
+      second_new = lane_read[15:0] === lane_new;
+      second_old = lane_read[15:0] === lane_old;
+    end
+    if (!first_new && !first_old)
+      fail($sformatf("%s holds neither its old value nor the first write whole (LANE_EN %h, CONST_%0d %h)",
+                     first_name, lane_read[15:0], entry, const_read));
+    if (!second_new && !second_old)
+      fail($sformatf("%s holds neither its old value nor the second write (LANE_EN %h, CONST_%0d %h)",
+                     second_name, lane_read[15:0], entry, const_read));
+
+    // second access: its response against its write
+    if (second.aborted || !second.done) begin
+      fail($sformatf("the write to %s after the AHB reset never completed", second_name));
+      outcome = -1;
+    end else if (!second.error)
+      outcome = second_new ? S_OKAY_WRITTEN : S_OKAY_LOST;
+    else if (second.waits < 16)
+      outcome = second_new ? S_ERROR_WRITTEN : S_ERROR_LOST;
+    else
+      outcome = second_new ? S_TIMEOUT_WRITTEN : S_TIMEOUT_LOST;
+    restart = late ? "after" : "within";
+    first_result = first_new ? "written" : "not written";
+    second_result = outcome >= 0 ? STOP_OUTCOME[outcome] : "not completed";
+    note($sformatf("clk stopped %0d edges after the request, restarted %s the window: %s write %s, %s write %s after %0d wait states",
+                   stop, restart, first_name, first_result, second_name, second_result, second.waits));
+    if (outcome == S_OKAY_LOST)
+      fail($sformatf("the write to %s completed with OKAY although the core never took it", second_name));
+    if (!late && (outcome == S_TIMEOUT_LOST || outcome == S_TIMEOUT_WRITTEN))
+      fail($sformatf("the write to %s timed out although clk ran within its window", second_name));
+
+    // With clk stopped through the second access, the core can take only one
+    // of the two requests once it runs again.
+    if (late && first_new && second_new)
+      fail($sformatf("both writes took effect although clk stayed stopped through the write to %s", second_name));
+  endtask
+
+  task automatic run_ahb_reset_stop();
+    int outcome;
+    int outcomes [3][6];
+    string sweep_name [3] = '{"LANE_EN second, clk restarted within the window",
+                               "CONST_n_HI second, clk restarted within the window",
+                               "either second, clk restarted after the window"};
+    bring_up(16, 1'b1, 1);
+    init_constants(16, 1);
+    for (int sweep = 0; sweep < 3; sweep++)
+      for (int i = 0; i < 6; i++)
+        outcomes[sweep][i] = 0;
+
+    // stop points swept across the take and the acknowledge
+    for (int sweep = 0; sweep < 3; sweep++)
+      for (int stop = 0; stop <= STOP_LAST; stop++) begin
+        reset_stop_round(stop, sweep == 2, sweep == 2 ? stop % 2 == 1 : sweep == 1, (3 * sweep + stop) % 16,
+                         outcome);
+        if (outcome >= 0)
+          outcomes[sweep][outcome]++;
+      end
+
+    for (int sweep = 0; sweep < 3; sweep++) begin
+      string text = $sformatf("%0d %s", outcomes[sweep][0], STOP_OUTCOME[0]);
+      for (int i = 1; i < 6; i++)
+        text = {text, $sformatf(", %0d %s", outcomes[sweep][i], STOP_OUTCOME[i])};
+      $display("stop points 0 to %0d, %s: %s", STOP_LAST, sweep_name[sweep], text);
+    end
+
+    // A stop between take and acknowledge shows up as an access whose
+    // acknowledge belongs to the first write. Without one the sweep missed
+    // the window.
+    for (int sweep = 0; sweep < 2; sweep++)
+      if (outcomes[sweep][S_OKAY_LOST] + outcomes[sweep][S_ERROR_LOST] + outcomes[sweep][S_ERROR_WRITTEN] == 0)
+        fail($sformatf("no stop point with %s fell between take and acknowledge", sweep_name[sweep]));
+
+    // constants in use after the sweep
+    set_lane_en(16'hFFFF);
+    start_traffic(60, 20, 1'b1);
+    gen_const_pct = 40;
+    wait_edges(80);
+    stop_traffic();
+    export_all_registers();
+  endtask
+
   task automatic run_ahb();
     logic [31:0] data;
     logic [31:0] bad_addr [14] = '{32'h005, 32'h006, 32'h007, 32'h102, 32'h10D, 32'h028, 32'h02C, 32'h0FC,
@@ -2565,6 +2735,7 @@ module lundy_alu_tb;
         ahb_resets();
       end
       "clock_stop": run_clock_stop();
+      "ahb_reset_stop": run_ahb_reset_stop();
       "ahb": run_ahb();
       "loads": run_loads();
       "lanes": run_lanes();
