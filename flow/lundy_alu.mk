@@ -174,6 +174,7 @@ alu_route_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 alu_tile_routed := $(ALU_TILE_VIEWS)
 alu_cts_inputs = $(alu_flow)/layout.mk \
 	$(alu_flow)/cts.mk \
+	$(alu_flow)/wire_rc.tcl \
 	$(alu_flow)/cts_wire.tcl \
 	$(alu_flow)/cts_boundary.tcl \
 	$(alu_flow)/cts_repair.tcl \
@@ -182,6 +183,7 @@ alu_cts_inputs = $(alu_flow)/layout.mk \
 	$(alu_tile_routed)/lundy_tile_ff.lib
 
 alu_grt_inputs = $(alu_flow)/route.mk \
+	$(alu_flow)/grt_pre.tcl \
 	$(alu_flow)/grt_post.tcl \
 	$(alu_root)/flow/vt_recover.tcl
 

@@ -1,14 +1,21 @@
 # stock tree from the west pin; it balances the top's registers against the
-# tiles' flops through the insertion delay in the tile's view
+# tiles' flops through the insertion delay in the tile's view. A leaf of the
+# third pass spanned 250 um between five scattered registers and broke the
+# clock slew limit (runs/top-05-route.rst), so leaves keep to 50 um.
 export PRE_CTS_TCL = $(LUNDY_ALU_FLOW)/cts_wire.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-buf_list BUFx16f_ASAP7_75t_SL \
-	-distance_between_buffers 100
+	-distance_between_buffers 100 \
+	-sink_clustering_max_diameter 50
 
 # one-sided skew at the tile boundary, in ps, by delay buffers ahead of clock
-# gates and tile pins; the first step is a guess, later ones are measured
+# gates and tile pins; the first step is a guess, later ones are measured.
+# The window is the low half of the plan's 10 to 30 ps: the load registers
+# launch after the tiles and the export registers capture before them, and
+# both are port registers, so their offsets count twice against the
+# port-register skew.
 export ALU_BOUNDARY_LOW = 10
-export ALU_BOUNDARY_HIGH = 30
+export ALU_BOUNDARY_HIGH = 20
 export ALU_DELAY_BUFFER = BUFx2_ASAP7_75t_SL
 export ALU_TILE_DELAY_BUFFER = BUFx6f_ASAP7_75t_SL
 export ALU_LEAF_DELAY_BUFFER = BUFx4_ASAP7_75t_SL

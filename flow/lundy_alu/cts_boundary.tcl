@@ -13,6 +13,29 @@
 # than its earliest register, because the ports' hold checks count from the
 # mean arrival of every register and a late group costs hold buffers there.
 
+# Parasitics for each measurement: placement estimates in the clock-tree
+# stage, global routes when grt_pre.tcl balances the tree again, and the
+# extracted routes in the post-route ECO (eco_clock.tcl). New clock buffers
+# are routed before they are measured, except in the ECO, where their short
+# nets go without parasitics until the ECO route.
+if {![info exists ::alu_parasitics]} {
+    set ::alu_parasitics placement
+}
+
+proc ::alu_estimate {} {
+    if {$::alu_parasitics eq "extracted"} {
+        return
+    }
+    if {$::alu_parasitics eq "global_routing"} {
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+    } else {
+        estimate_parasitics -placement
+    }
+}
+
 proc ::alu_tile_insertion {lib} {
     set file [open $lib]
     set text [read $file]
@@ -76,6 +99,11 @@ proc ::alu_is_register {inst} {
     return [expr {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]}]
 }
 
+# hold and repair buffers on a path do not count against the depth
+proc ::alu_is_buffer {inst} {
+    return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
 proc ::alu_walk {net direction depth} {
     set found {}
     if {$net eq "NULL" || $depth == 0 || [$net getSigType] in {POWER GROUND}} {
@@ -91,9 +119,10 @@ proc ::alu_walk {net direction depth} {
                 lappend found [$inst getName]
                 continue
             }
+            set next [expr {[alu_is_buffer $inst] ? $depth : $depth - 1}]
             foreach input [$inst getITerms] {
                 if {[$input isInputSignal]} {
-                    lappend found {*}[alu_walk [$input getNet] back [expr {$depth - 1}]]
+                    lappend found {*}[alu_walk [$input getNet] back $next]
                 }
             }
         } elseif {$direction eq "forward" && [$iterm isInputSignal]} {
@@ -103,9 +132,10 @@ proc ::alu_walk {net direction depth} {
                 }
                 continue
             }
+            set next [expr {[alu_is_buffer $inst] ? $depth : $depth - 1}]
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal]} {
-                    lappend found {*}[alu_walk [$output getNet] forward [expr {$depth - 1}]]
+                    lappend found {*}[alu_walk [$output getNet] forward $next]
                 }
             }
         }
@@ -155,7 +185,7 @@ proc ::alu_delay_before {loads location count {cell ""}} {
         }
         set net [get_nets -of_objects [lindex $pins 0]]
         insert_buffer -buffer_cell $cell -net $net -load_pins $pins \
-            -buffer_name clk_skew_$::alu_skew_buffers -net_name clk_skew_$::alu_skew_buffers \
+            -buffer_name ${::alu_skew_name}_$::alu_skew_buffers -net_name ${::alu_skew_name}_$::alu_skew_buffers \
             -location [list $x $y]
         incr ::alu_skew_buffers
     }
@@ -193,7 +223,7 @@ proc ::alu_add_delay {kind loads location count probe} {
     if {![dict exists $::alu_steps $kind]} {
         set before [dict get [alu_probe $probe] slow]
         alu_delay_before $loads $location 1 $cell
-        estimate_parasitics -placement
+        alu_estimate
         set step [expr {max(3.0, [dict get [alu_probe $probe] slow] - $before)}]
         dict set ::alu_steps $kind $step
         utl::info FLW 942 [format "boundary: one %s adds %.1f ps before a %s" $cell $step $kind]
@@ -212,19 +242,6 @@ proc ::alu_probe {pin} {
     return [dict get [alu_register_arrivals] $pin]
 }
 
-
-# The flow sources this file inside a procedure, and the procedures below
-# read these as globals.
-global tile_insertion tile_insertion_fast window_low window_high
-set ::alu_skew_buffers 0
-set ::alu_steps {}
-set tile_insertion [alu_tile_insertion $::env(ALU_TILE_SS_LIB)]
-set tile_insertion_fast [alu_tile_insertion $::env(ALU_TILE_FF_LIB)]
-set window_low $::env(ALU_BOUNDARY_LOW)
-set window_high $::env(ALU_BOUNDARY_HIGH)
-set groups [alu_boundary_groups]
-utl::info FLW 941 [format "boundary: %d groups, tile insertion %.1f ps at SS, %.1f ps at FF" \
-    [dict size $groups] $tile_insertion $tile_insertion_fast]
 
 proc ::alu_count {kind need mode} {
     set step [expr {[dict exists $::alu_steps $kind] ? [dict get $::alu_steps $kind] : $::env(ALU_DELAY_STEP)}]
@@ -271,7 +288,7 @@ proc ::alu_boundary_rounds {groups rounds} {
         }
         set inserted 0
         for {set lane 0} {$lane < 16} {incr lane} {
-            set count [alu_count tile [expr {$latest - [dict get $tiles $lane slow]}] round]
+            set count [alu_count tile [expr {$latest - [dict get $tiles $lane slow]}] $::alu_tile_rounding]
             if {[dict exists $capture_need $lane]} {
                 set count [expr {max($count, [alu_count tile [dict get $capture_need $lane] round])}]
             }
@@ -281,7 +298,7 @@ proc ::alu_boundary_rounds {groups rounds} {
         if {$inserted && $tile_rounds < $rounds} {
             incr tile_rounds
             utl::info FLW 943 [format "boundary round %d: %d delay buffers at the tiles" $round $inserted]
-            estimate_parasitics -placement
+            alu_estimate
             continue
         }
 
@@ -305,11 +322,9 @@ proc ::alu_boundary_rounds {groups rounds} {
         if {!$inserted} {
             break
         }
-        estimate_parasitics -placement
+        alu_estimate
     }
 }
-
-alu_boundary_rounds $groups 10
 
 # The rest of the top's registers to the tiles' mean arrival at SS, by
 # group, so that the top runs at one latency with the tiles. Registers already
@@ -354,24 +369,6 @@ proc ::alu_balance_others {others target} {
     return $inserted
 }
 
-set others [alu_other_groups $groups]
-for {set round 0} {$round < 4} {incr round} {
-    set tile_times {}
-    for {set lane 0} {$lane < 16} {incr lane} {
-        lappend tile_times [expr {[dict get [alu_pin_arrival u_tile_$lane/clk] slow] + $tile_insertion}]
-    }
-    set balance_target [expr {[tcl::mathop::+ {*}$tile_times] / 16.0}]
-    set inserted [alu_balance_others $others $balance_target]
-    utl::info FLW 946 [format "balance round %d: tiles at %.1f ps, %d delay buffers" $round $balance_target $inserted]
-    if {!$inserted} {
-        break
-    }
-    estimate_parasitics -placement
-}
-
-# the balance moves the tiles a little, so the boundary is set again
-alu_boundary_rounds $groups 4
-
 # figures at both corners
 proc ::alu_boundary_report {file groups tile_insertion_by_corner} {
     set arrivals [alu_register_arrivals]
@@ -408,3 +405,47 @@ proc ::alu_boundary_report {file groups tile_insertion_by_corner} {
     }
     close $report
 }
+
+
+# the post-route clock ECO (eco_clock.tcl) takes only the procedures
+if {[info exists ::alu_procedures_only] && $::alu_procedures_only} {
+    return
+}
+
+# The flow sources this file inside a procedure, and the procedures below
+# read these as globals.
+global tile_insertion tile_insertion_fast window_low window_high
+set ::alu_skew_buffers 0
+set ::alu_skew_name [dict get {placement clk_skew global_routing clk_skew_grt extracted clk_skew_eco} $::alu_parasitics]
+set ::alu_steps {}
+set tile_insertion [alu_tile_insertion $::env(ALU_TILE_SS_LIB)]
+set tile_insertion_fast [alu_tile_insertion $::env(ALU_TILE_FF_LIB)]
+set window_low $::env(ALU_BOUNDARY_LOW)
+set window_high $::env(ALU_BOUNDARY_HIGH)
+set groups [alu_boundary_groups]
+utl::info FLW 941 [format "boundary: %d groups, tile insertion %.1f ps at SS, %.1f ps at FF" \
+    [dict size $groups] $tile_insertion $tile_insertion_fast]
+
+# On global routes every round reroutes the new nets, which moves the other
+# tiles by a few ps, so there, and in the ECO, a tile within one step of the
+# latest is left alone and the rounds are fewer.
+set ::alu_tile_rounding [dict get {placement round global_routing down extracted down} $::alu_parasitics]
+alu_boundary_rounds $groups [dict get {placement 10 global_routing 3 extracted 3} $::alu_parasitics]
+
+set others [alu_other_groups $groups]
+for {set round 0} {$round < 4} {incr round} {
+    set tile_times {}
+    for {set lane 0} {$lane < 16} {incr lane} {
+        lappend tile_times [expr {[dict get [alu_pin_arrival u_tile_$lane/clk] slow] + $tile_insertion}]
+    }
+    set balance_target [expr {[tcl::mathop::+ {*}$tile_times] / 16.0}]
+    set inserted [alu_balance_others $others $balance_target]
+    utl::info FLW 946 [format "balance round %d: tiles at %.1f ps, %d delay buffers" $round $balance_target $inserted]
+    if {!$inserted} {
+        break
+    }
+    alu_estimate
+}
+
+# the balance moves the tiles a little, so the boundary is set again
+alu_boundary_rounds $groups 4

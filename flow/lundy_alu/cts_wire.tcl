@@ -1,6 +1,6 @@
 # The platform estimates clock wires at 51 ohm/um, while the tree runs on M5
-# and above at about 20.
-set_wire_rc -clock -layer M5
+# and above at about 20 (wire_rc.tcl).
+source $::env(LUNDY_ALU_FLOW)/wire_rc.tcl
 
 # The clock gates go to the SLVT x2 cell before the tree is built, as in the
 # tile (runs/tile-06-clock-study.rst). The RTL instantiates
