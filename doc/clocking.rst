@@ -124,6 +124,28 @@ outside the tile on inputs and outputs (640 ps), because every top-to-tile
 path is flop to flop over at most about 130 um of wire in the top, and the
 tile's own paths from a pin reach a flip-flop next to it.
 
+The tile's minimum delays are set so that a top within its skew limits
+cannot break a hold check inside the tile. They count, like the budgets,
+from the mean arrival at the tile's registers, which the plan makes the
+arrival of every top register too. The top may clock a port register up to
+53.3 ps from that mean at SS, TT and FF, and the same bound is taken for
+every top register at the boundary.
+
+* Input: a top register that launches into the tile may be clocked 53.3 ps
+  before the mean. Its fastest clock-to-output is that of
+  ``SDFHx1_ASAP7_75t_SL`` at FF, 22.9 ps, or 21.8 ps with the early derate,
+  and the wire in the top adds nothing that is counted. The data can then
+  reach a tile pin 31.5 ps before the mean arrival, so the minimum input
+  delay is -32 ps on every input but ``clk`` and ``scan_en``.
+* Output: a top register that captures from the tile may be clocked 53.3 ps
+  after the mean. Its largest hold time in the first row of the tables is
+  that of ``SDFHx2_ASAP7_75t_R`` at FF, 30.0 ps. The data must therefore
+  stay until 83.3 ps after the mean, so the minimum output delay is -84 ps.
+
+These bounds hold whatever the one-sided boundary skew below achieves. The
+tile's hold repair pays for them with delay on its port paths, inside its
+40% of the period.
+
 Clock tree
 ----------
 
@@ -162,8 +184,9 @@ push the load registers late and cost a hold buffer on most ``ld_data``
 bits.
 
 The tile's own tree starts at its ``clk`` pin at the centre of its north
-edge. Its insertion delay is planned below 150 ps at SS and its skew below
-30 ps. The tile's Liberty views are written from an SDC without
+edge. Its insertion delay is planned below 180 ps at SS and its skew below
+30 ps. The tree builder puts one root and one branch buffer below every clock
+gate, which sets a floor near 150 ps (``runs/tile-06-clock-study.rst``). The tile's Liberty views are written from an SDC without
 ``set_driving_cell``, one corner per session, so that the top does not read
 hold as better than flat timing does.
 
