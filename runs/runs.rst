@@ -138,3 +138,13 @@ worst hold slack at that stage, area is the placed cell area without fill.
      - 0
      - 0
      - 3,870 um2 of own cells, 464.6 mm of wire
+   * - ``tile-08-port-hold``
+     - ``3f4a2b5``
+     - tile, port hold margins from the top's skew limit, fanout 32
+     - routed, sign-off run (PASS)
+     - +106.3 ps
+     - 0
+     - +7.6 ps (FF)
+     - 0
+     - 0
+     - 3,999 um2 with taps, 52.9% of the core
