@@ -195,7 +195,14 @@ alu_final_inputs = $(alu_flow)/final.mk \
 $(eval $(call alu_stage_hash,cts,$(alu_cts_inputs),place,$(alu_layout_dont_use)))
 $(eval $(call alu_stage_hash,grt,$(alu_grt_inputs),cts))
 $(eval $(call alu_stage_hash,route,$(alu_flow)/route.mk,grt,$(alu_route_cores)))
-$(eval $(call alu_stage_hash,eco,$(alu_flow)/eco.tcl $(alu_flow)/eco_apply.tcl,route))
+# Port-register groups more than 20 ps early get slower clock cells, as long
+# as their clock pins stay under 70 ps of slew at SS (the limit is 60 ps at
+# TT).
+alu_eco_clock_tolerance = 20
+alu_eco_clock_slew = 70
+alu_eco_inputs = $(alu_flow)/eco_extract.tcl $(alu_flow)/eco_clock.tcl $(alu_flow)/cts_boundary.tcl \
+	$(alu_flow)/eco.tcl $(alu_flow)/eco_apply.tcl
+$(eval $(call alu_stage_hash,eco,$(alu_eco_inputs),route,$(alu_eco_clock_tolerance) $(alu_eco_clock_slew)))
 $(eval $(call alu_stage_hash,final,$(alu_final_inputs),eco))
 
 top-cts: $(alu_stamps)/cts.done
@@ -217,11 +224,15 @@ $(alu_stamps)/route.done: $(alu_stamps)/route.hash $(alu_stamps)/grt.done
 	cp $(alu_results)/5_2_route.odb $(alu_results)/5_2_route_drt.odb
 	touch $@
 
-# post-route ECO (flow/lundy_alu/eco.tcl): hold by threshold-voltage swaps on
-# the detailed router's 5_2_route_drt.odb; eco_apply.tcl applies them to that
-# database in a session without extraction and writes 5_2_route.odb for the
-# final stage
+# post-route ECO: the port registers' clock (eco_clock.tcl), then hold and
+# setup (eco.tcl), both by threshold-voltage swaps on the detailed router's
+# 5_2_route_drt.odb; eco_apply.tcl applies them to that database in a
+# session without extraction and writes 5_2_route.odb for the final stage
 $(alu_stamps)/eco.done: $(alu_stamps)/eco.hash $(alu_stamps)/route.done
+	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_flow)/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract \
+		ECO_DB=5_2_route_drt.odb ECO_SPEF=5_2_route_drt.spef
+	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_flow)/eco_clock.tcl RUN_LOG_NAME_STEM=5_2_eco_clock \
+		ALU_ECO_CLOCK_TOLERANCE=$(alu_eco_clock_tolerance) ALU_ECO_CLOCK_SLEW=$(alu_eco_clock_slew)
 	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_flow)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_flow)/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply
 	touch $@

@@ -9,7 +9,8 @@
 # path at -93.6 ps (runs/top-04-route.rst).
 #
 # This stage reads the detailed router's database (5_2_route_drt.odb, which
-# the route stage copies) and the parasitics extracted from it, and slows
+# the route stage copies) with the clock ECO's swaps (eco_clock.tcl) and the
+# parasitics extracted from it, and slows
 # the data paths of the hold misses by swapping their cells to a higher
 # threshold voltage (SLVT to LVT, LVT to RVT). The flavours of a cell share
 # its footprint and pin shapes (the kit's LEFs differ only in the implant
@@ -25,6 +26,16 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+
+# the clock ECO's swaps first (eco_clock.tcl), so that hold is judged on the
+# clock as it will be
+proc eco_swap {name master} {
+  set cell [get_cells $name]
+  if {[llength $cell] != 1 || ![replace_cell $cell $master]} {
+    utl::error FLW 969 "hold eco: clock cell $name was not swapped to $master"
+  }
+}
+source $::env(RESULTS_DIR)/5_2_eco_clock_swaps.tcl
 
 namespace eval hold_eco {
 

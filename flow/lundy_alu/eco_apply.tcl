@@ -1,4 +1,4 @@
-# Applies the swaps of flow/lundy_alu/eco.tcl to the detailed router's
+# Applies the swaps of flow/lundy_alu/eco_clock.tcl and eco.tcl to the detailed router's
 # database and writes 5_2_route.odb for the final stage. This session never
 # extracts, so the router's patches stay in the wires. A cell that was
 # undone in the ECO is listed with its original master and costs nothing.
@@ -31,10 +31,11 @@ proc eco_swap {name master} {
   incr eco_applied
 }
 
-set swaps $::env(RESULTS_DIR)/5_2_eco_swaps.tcl
-if {![file exists $swaps]} {
-  utl::error FLW 971 "eco apply: $swaps is missing; run flow/lundy_alu/eco.tcl first"
+foreach swaps [list $::env(RESULTS_DIR)/5_2_eco_clock_swaps.tcl $::env(RESULTS_DIR)/5_2_eco_swaps.tcl] {
+  if {![file exists $swaps]} {
+    utl::error FLW 971 "eco apply: $swaps is missing; run flow/lundy_alu/eco_clock.tcl and eco.tcl first"
+  }
+  source $swaps
 }
-source $swaps
 utl::info FLW 972 "eco apply: $eco_applied cells swapped, $eco_same already as listed"
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
