@@ -107,6 +107,88 @@ in ``signoff/``. The project's own scripts cover what it does not check:
    * - ``flow/placed_checks.tcl``
      - unconstrained endpoints, illegal placement and unconnected supplies
        of a placed database
+   * - ``tools/mutant_proof.py``
+     - that a mutant which the mutation check leaves undecided changes no
+       output (see `Mutants`_)
 
 Each of these was seen to fail once on a bad input. The small inputs that
 the scripts' own test uses are in ``tests/cases/``.
+
+Mutants
+-------
+
+The mutation check replaces a mutant that its own proof shows to change no
+output, but that proof gives up after about a minute, so a mutant deep in a
+datapath or behind a reset can stay a survivor although no input reaches
+it. ``tools/mutant_proof.py`` decides such mutants. It copies the module
+with the one change, under the module's name with ``_mutant`` added, and
+builds a miter from ``tests/formal/`` that drives both copies from the same
+inputs and asserts in every cycle that their outputs are equal, from a start
+of zeros and with ``scan_en`` at 0. The control is checked together with the
+transcendental unit, on the tile's ports and on everything the control
+drives into the register file, the FMA pair and the swizzles. The register
+file's read data is left free, and W2 data is compared only in the
+components that W2 writes. The kit's clock gate is read as a box. Its latch
+is open while ``clk`` is low, so each flip-flop behind a gate is turned into
+a flip-flop on ``clk`` with the gate's enable, and one step of the check is
+one cycle. A bounded check runs in SymbiYosys with ABC's ``bmc3``, and then
+an unbounded proof: ABC's ``pdr`` for the FMA and, for the control with the
+transcendental unit, ABC's ``scorr`` followed by 8-step induction on the
+same model. That miter also asserts helper invariants, which are proved
+with the outputs. Two mutants that the benches catch run through the same
+miters without the helpers, and the script fails unless each gives a
+counterexample. It runs from the project's root with ``--work`` naming a
+directory for the copies and the runs, and takes about 25 minutes with two
+jobs, most of them in the bounded check of the control.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Drawn in
+     - Result
+     - Reason
+   * - ``lundy_fma.sv:333``, ``group_zero[331]`` inverted, which is
+       ``group_zero[1][11]``
+     - tile
+     - equivalent, proved
+     - The group covers magnitude bits 8 and 7. The count reaches it only
+       when magnitude bits 48 to 9 are zero and the exponent cap is 40 or
+       more. Such a cap needs an exponent sum of 41 or more, so both
+       operands are normal and the product has its leading one at window
+       bit 33 or 34. Only an addend with its LSB below bit 9 could cancel
+       it that far, and such an addend is below 2^19.
+   * - ``lundy_fma.sv:202``, ``addend_index <= 8'sd0`` compared with 1
+     - top (``u_tile_9``)
+     - equivalent, proved
+     - An addend with its LSB at bit 1 becomes the sticky bit. That index
+       needs an exponent sum of ``c_exp + 37``, so both operands are normal
+       and the round bit is at window bit 21 or above. Both forms of the
+       addend lie wholly below it and give the same bits from 13 up and a
+       nonzero remainder, so the rounded result is the same.
+   * - ``lundy_tile_ctrl.sv:136``, reset value of ``xcu_valid`` at 1
+     - tile
+     - equivalent at the tile's ports, proved
+     - ``xcu_valid`` only starts the transcendental unit. W2 is written on
+       the control's own ``xcu_write_valid``, which the reset clears, so an
+       operation started by the reset writes nothing, and each later
+       operation loads every stage again before its result is written.
+   * - ``lundy_perf_counters.sv:40``, ``g_count[2].count_up[26]`` stuck
+       at 0
+     - top
+     - survivor
+     - Bit 26 of ``TRANSCENDENTALS`` first rises after 2^26 (about 67
+       million) transcendental bundles since the reset or the last clear,
+       at most one per cycle. The top bench simulates 4,000 to 9,000
+       cycles a second, so that count would take two hours or more, and
+       all its runs together have 40 s. The counters are read-only, so no
+       test can preset one. A bench of
+       ``lundy_perf_counters`` alone would not count, because the mutation
+       check simulates its mutants in the flattened top and an extra bench
+       must have the same top.
+
+The script's last output is kept in ``tests/formal/mutant_proofs.txt``.
+The mutation check still counts these four as survivors, and its bars
+allow for them. Because they change no output or need a long count, no
+bench run was added for them. ``test=reset`` of the tile bench already checks
+that no write of an operation flushed by the reset lands.
