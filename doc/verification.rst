@@ -182,13 +182,16 @@ jobs, most of them in the bounded check of the control.
        at most one per cycle. The top bench simulates 4,000 to 9,000
        cycles a second, so that count would take two hours or more, and
        all its runs together have 40 s. The counters are read-only, so no
-       test can preset one. A bench of
-       ``lundy_perf_counters`` alone would not count, because the mutation
-       check simulates its mutants in the flattened top and an extra bench
-       must have the same top.
+       test of the top can preset one. A unit bench of
+       ``lundy_perf_counters`` (``tests/counters``, ``make check-counters``)
+       presets each counter by ``force`` to 2^k - 1 and checks the carry
+       into every bit k from 1 to 31; it fails on a copy with this bit
+       stuck at 0. The mutation check does not run it, because it simulates
+       its mutants in the flattened top, so the mutant still counts as a
+       survivor there.
 
 The script's last output is kept in ``tests/formal/mutant_proofs.txt``.
 The mutation check still counts these four as survivors, and its bars
 allow for them. Because they change no output or need a long count, no
-bench run was added for them. ``test=reset`` of the tile bench already checks
+run of the level benches was added for them. ``test=reset`` of the tile bench already checks
 that no write of an operation flushed by the reset lands.

@@ -15,10 +15,11 @@ checks_python = cd $(checks_root) && FLOW_HOME=$(FLOW_HOME) python3
 checks_vt = cd $(checks_root) && VT_ODB='$(1)' VT_WORK=$(checks_work)/vt FLOW_HOME=$(FLOW_HOME) \
 	openroad -no_init -no_splash -exit -threads 4 tools/vt_mix.tcl
 
+.PHONY: check-counters
 .PHONY: checks check-scan check-scan-tile check-scan-top check-reset check-reset-tile check-reset-top \
 	check-vt check-vt-tile check-vt-top check-ir check-tools
 
-checks: check-scan check-reset check-vt check-ir
+checks: check-scan check-reset check-vt check-ir check-counters
 
 check-scan: check-scan-tile check-scan-top
 check-reset: check-reset-tile check-reset-top
@@ -63,3 +64,18 @@ check-tools:
 	$(checks_python) tools/ir_sum.py --tile tests/cases/ir_tile_report.json --top tests/cases/ir_top_over_report.json \
 		> $(checks_work)/case_ir_over.log; \
 		test $$? -eq 1 && grep -q 'VDD: the top drops 1.660%' $(checks_work)/case_ir_over.log
+
+# Every carry of every performance counter, from preset values that a run of
+# the top cannot reach. A copy with bit 26 of counter 2 stuck at 0 must fail.
+counters_work = $(checks_work)/counters
+check-counters:
+	mkdir -p $(counters_work)
+	iverilog -g2012 -o $(counters_work)/sim tests/counters/lundy_perf_counters_tb.sv rtl/lundy_perf_counters.sv
+	vvp -n $(counters_work)/sim | tee $(counters_work)/sim.log
+	grep -q '^PASS lundy_perf_counters_tb' $(counters_work)/sim.log
+	sed "s/assign count_up = count\[c\] + 32'd1;/assign count_up = (count[c] + 32'd1) \& ~(c == 2 ? 32'h0400_0000 : 32'd0);/" \
+		rtl/lundy_perf_counters.sv > $(counters_work)/stuck.sv
+	! cmp -s rtl/lundy_perf_counters.sv $(counters_work)/stuck.sv
+	iverilog -g2012 -o $(counters_work)/stuck tests/counters/lundy_perf_counters_tb.sv $(counters_work)/stuck.sv
+	vvp -n $(counters_work)/stuck > $(counters_work)/stuck.log
+	grep -q '^FAIL counter 2 carry into bit 26' $(counters_work)/stuck.log
