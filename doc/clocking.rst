@@ -191,18 +191,27 @@ gate, which sets a floor near 150 ps (``runs/tile-06-clock-study.rst``). The til
 hold as better than flat timing does.
 
 The tree is built, balanced and hold-repaired on estimated parasitics, with
-every clock wire at M5's resistance and capacitance. On the routed second
-pass (``runs/top-04-route.rst``) the trunk and other wire-dominated
-branches came out 10 to 30% faster per stage than estimated while the delay
-chains of the boundary script kept their delay, so the registers arrived
-87 ps earlier on average, their spread grew from 184 to 239 ps at SS, the
-port registers spread 70 ps from their mean at SS against the 53 ps allowed,
-and hold was missed at the tile boundary and on some scan paths. After
-detailed routing a scripted ECO (``flow/lundy_alu/eco.tcl``) therefore
-slows the data paths of the hold misses by giving their cells a higher
-threshold voltage, which changes no footprint and no wire; it cannot move a
-clock arrival, so the port-register skew stays as routed. Calibrating the
-clock wire estimate against the routed tree is the fix still to be made.
+every clock wire at M5's resistance and capacitance. Per stage that
+estimate is unbiased against the extracted routed tree, but the long nets
+behind the repair's wire buffers are up to 37 ps off a stage in either
+direction, and end to end the arrival at a register or tile pin is 32 ps
+off (one standard deviation, ``runs/top-06-wire-fit.rst``). The values that
+placement, the tree and global routing estimate with are therefore fitted
+to an extracted routed top (``flow/lundy_alu/wire_rc.tcl``, made by
+``tools/fit_wire_rc.tcl`` and ``tools/fit_clock_arrival.tcl``). Global
+routes with the platform's layer values scaled by 0.70 in resistance and
+0.90 in capacitance are 19 ps off per sink, so the top is routed once with
+them before timing repair (``flow/lundy_alu/grt_pre.tcl``), and the
+boundary script runs again on those routes. Hold is then repaired on the
+same parasitics with a 10 ps margin.
+
+What is left is corrected after detailed routing on extracted parasitics.
+``flow/lundy_alu/eco_clock.tcl`` slows each port-register group that is
+more than 20 ps early against the mean by giving the clock cells that
+serve only that group a higher threshold voltage, which changes no wire;
+``flow/lundy_alu/eco.tcl`` then does the same on the data paths of the hold
+misses and, the other way, on setup misses. Delay cells after routing need
+an ECO route, which is not in the flow.
 
 At both levels the clock gates are swapped to ``ICGx2_ASAP7_75t_SL`` before
 the tree is built (the RTL instantiates ``ICGx1_ASAP7_75t_R``): the tile's

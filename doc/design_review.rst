@@ -53,15 +53,13 @@ First review
        hold padding.
      - Every top ``clk`` flop is clocked at one latency, equal to the
        arrival at the flops inside the tiles.
-     - The top's full sign-off run (clocks check) and the flat timing
-       script, run on the routed third pass: not met after routing. The
-       port registers spread 76.7 ps from their mean at SS (55.8 ps at
-       TT) against 53.3 ps, because the routed clock's wires are 10 to 30%
-       faster per stage than the estimate the tree was balanced on
-       (``runs/top-05-route.rst``, ``runs/flat-02-top-05.rst``). After the
-       clock tree, on the estimate, the fix held: tiles' flops at 809 to
-       818 ps at SS, the top's registers at a mean of 819 ps
-       (``runs/top-03-route.rst``). Open.
+     - The top's full sign-off run (clocks check) on the routed fourth
+       pass: 2,193 of the 2,196 port registers lie within 53.3 ps of the
+       mean at SS, TT and FF after the clock was balanced a second time on
+       fitted global routes and slowed for early groups after routing (944
+       were over in the third pass). Three chain-end registers that drive
+       ``scan_out`` sit 173 ps late on a leaf of the tree builder's own
+       (``runs/top-07-route.rst``). Open.
    * - R4
      - medium
      - A window of plus or minus 30 ps at the top-to-tile boundary gave
@@ -70,14 +68,15 @@ First review
      - One-sided skew, safe for hold: the top's launching flops are clocked
        10 to 30 ps after the tile's input flops and its capture flops 10 to
        30 ps before the tile's export register. Views are written without
-       ``set_driving_cell``, one corner per session.
-     - Flat timing at FF in both modes, run on the final netlists: not
-       met. Hold flat is -38.8 ps at FF at the tiles' own registers (+7.2
-       ps in the tile alone), on paths from top registers that the routed
-       clock makes earlier than planned (``runs/flat-02-top-05.rst``). The
-       third pass added 2,579 hold buffers before routing and 1,862
-       threshold-voltage swaps after it (``runs/top-05-route.rst``). Open,
-       with the clock estimate of R3.
+       ``set_driving_cell``, one corner per session. The tile's own hold
+       now covers a top register clocked up to 53.3 ps either way
+       (``doc/clocking.rst``).
+     - Flat timing at FF in both modes on the final netlists of the fourth
+       pass (``runs/flat-03-top-07.rst``), and the hold-buffer count in
+       ``runs/top-07-route.rst`` (5,211 at the tree, 506 at global route).
+       Hold inside 15 of the 16 tiles is +7.5 ps flat, as in the tile
+       alone; inside ``u_tile_7``, clocked 68 ps after the top's mean at FF,
+       it is -26.3 ps (133 endpoints). Open.
    * - R5
      - medium
      - A credit count fixed at 8 overflowed a shallower receiver, and a

@@ -148,3 +148,13 @@ worst hold slack at that stage, area is the placed cell area without fill.
      - 0
      - 0
      - 3,999 um2 with taps, 52.9% of the core
+   * - ``top-07-route``
+     - ``e9e608b``
+     - top on the views of ``tile-08-port-hold``, clock balanced on fitted global routes, clock and hold ECO
+     - routed, GDS, sign-off run (OPEN)
+     - -7.3 ps
+     - -7.3 ps
+     - +12.9 ps (SS), -18.9 ps (FF)
+     - 0
+     - 0
+     - 3,806 um2 of own cells, 468.2 mm of wire

@@ -281,9 +281,13 @@ proc run {} {
 
   # Setup misses left at SS get the opposite move: one cell of each path, the
   # one with the most hold slack, a lower threshold voltage. Neither setup
-  # nor hold may get worse anywhere.
+  # nor hold may get worse anywhere. The target keeps a margin, since
+  # sign-off's port budgets count from a mean arrival a few ps from the
+  # flow's: the fourth pass ended at +1.2 ps here and -7.3 ps at sign-off
+  # (runs/top-07-route.rst).
+  set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 10}]
   for {set round 1} {$round <= $rounds} {incr round} {
-    set ends [misses 0 max slow]
+    set ends [misses $setup_target max slow]
     if {![dict size $ends]} {
       break
     }
