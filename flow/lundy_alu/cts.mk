@@ -18,7 +18,10 @@ export ALU_BOUNDARY_LOW = 10
 export ALU_BOUNDARY_HIGH = 20
 export ALU_DELAY_BUFFER = BUFx2_ASAP7_75t_SL
 export ALU_TILE_DELAY_BUFFER = BUFx6f_ASAP7_75t_SL
-export ALU_LEAF_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
+# A leaf's delay buffer drives all the registers of the leaf: BUFx4 left 92
+# clock pins over the slew limit at TT on leaves of 13 to 30 registers
+# (runs/top-07-route.rst).
+export ALU_LEAF_DELAY_BUFFER = BUFx12f_ASAP7_75t_SL
 export ALU_DELAY_STEP = 12
 
 # The port budgets count from the mean clock arrival at the registers, which

@@ -48,6 +48,12 @@ proc ps {value} {
 
 proc extract {} {
   variable spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+  # cut resistances in ohms as sign-off sets them: without them this
+  # extraction read a clock-gate enable path at +1.2 ps that sign-off
+  # reads at -7.3 ps (runs/top-07-route.rst)
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
