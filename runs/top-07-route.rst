@@ -145,7 +145,7 @@ Delay cells after routing
 
 An ECO route that takes delay cells on a routed top read from disk was
 tried in a scratch folder on the third pass's database while this pass
-ran (``flow/lundy_alu/eco_hold.tcl``, not in the flow). Hold repair there
+ran, with a scratch script that is not in the flow. Hold repair there
 added 1,043 cells and cleared hold on the ECO's estimate. One trial had
 the detailed router route everything again (first iteration 50 min,
 12,229 violations); trials that keep the unchanged routes took about 5 min
