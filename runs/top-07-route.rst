@@ -148,11 +148,15 @@ tried in a scratch folder on the third pass's database while this pass
 ran, with a scratch script that is not in the flow. Hold repair there
 added 1,043 cells and cleared hold on the ECO's estimate. One trial had
 the detailed router route everything again (first iteration 50 min,
-12,229 violations); trials that keep the unchanged routes took about 5 min
-for the first iteration but ended their last iterations with 5 to 12
-violations, not 0. With the tile's trial of the previous session (no
+12,229 violations); trials that keep the unchanged routes stopped at 2 to 12 violations; the
+last, which holds every untouched net as fixed special wiring and routes
+only the changed nets, reached 0 router violations in 26 min (4 threads)
+and cleared hold on its estimate, but a fresh run of the router's checker
+on the result found 139 new corner-spacing markers on M2 and M3 between
+held and rerouted wires, so it is not sign-off clean and is not in the
+flow. With the tile's trial of the previous session (no
 global route, 416,869 violations), these are three different attempts
-without a clean route; the hold row in ``signoff/pending`` stays, and the
+without a clean result; the hold row in ``signoff/pending`` stays, and the
 hold misses are left to the next pass's clock.
 
 Fixes for the next pass (committed after this run, not in it): the ECO's
