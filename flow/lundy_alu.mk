@@ -177,6 +177,7 @@ alu_cts_inputs = $(alu_flow)/layout.mk \
 	$(alu_flow)/wire_rc.tcl \
 	$(alu_flow)/cts_wire.tcl \
 	$(alu_flow)/cts_boundary.tcl \
+	$(alu_flow)/cts_leaves.tcl \
 	$(alu_flow)/cts_repair.tcl \
 	$(alu_flow)/report.tcl \
 	$(alu_tile_routed)/lundy_tile_ss.lib \

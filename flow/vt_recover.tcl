@@ -138,6 +138,7 @@ proc candidates {from to} {
   variable floor
   variable slew_limit
   variable skipped
+  set slew_share [expr {1.0 - [setting SLEW_MARGIN 0] / 100.0}]
   set db [ord::get_db]
   set targets {}
   set candidates {}
@@ -190,12 +191,29 @@ proc candidates {from to} {
 
     # A cell under the setup floor can only sink further, so it is not tried.
     # A higher Vt slows the output edge by up to half, and cells whose edge
-    # would then pass the slew limit are not tried either.
+    # would then pass the slew limit, less the flow's slew margin, are not
+    # tried either. The edge counts at the far end of the driven net: the
+    # fourth top pass judged the driver's own pin, turned repeaters on 175 um
+    # nets from SLVT to LVT, and their loads read 426 ps at SS after routing
+    # against the 320 ps limit (runs/top-07-route.rst).
     if {$slack < [dict get $floor slow max wns]} {
       continue
     }
-    if {$slew_limit > 0.0 && 1.5 * $slew > $slew_limit} {
+    if {$slew_limit > 0.0 && 1.5 * $slew > $slew_limit * $slew_share} {
       continue
+    }
+    if {$slew_limit > 0.0} {
+      set far 0.0
+      foreach net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction == output"]] {
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+          if {![get_property $load is_hierarchical]} {
+            set far [expr {max($far, [get_property $load slew_max])}]
+          }
+        }
+      }
+      if {1.5 * $far > $slew_limit * $slew_share} {
+        continue
+      }
     }
     lappend candidates [list $cell $name [dict get $targets $name] $slack]
   }

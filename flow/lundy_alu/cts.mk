@@ -24,6 +24,12 @@ export ALU_TILE_DELAY_BUFFER = BUFx6f_ASAP7_75t_SL
 export ALU_LEAF_DELAY_BUFFER = BUFx12f_ASAP7_75t_SL
 export ALU_DELAY_STEP = 12
 
+# Register-tree leaves more than 40 ps after the median at SS are hung from
+# an earlier net (cts_leaves.tcl); the tree's repeated lines read about
+# 0.46 ps a um at SS on the fourth pass (clk spine: 43 ps per 93 um).
+export ALU_LATE_LEAF = 40
+export ALU_LEAF_PS_PER_UM = 0.46
+
 # The port budgets count from the mean clock arrival at the registers, which
 # exists only once the tree is built, so the constraints are read again
 # before timing is repaired.

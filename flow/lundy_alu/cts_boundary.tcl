@@ -197,6 +197,19 @@ proc ::alu_um_location {inst} {
     return [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + 0.5}]]
 }
 
+# A tile's delay goes over its clock pin, just outside the tile's north edge.
+# The fourth pass put the chain at the tile's north-west corner, 29 um from
+# the pin: the last net, routed round the tile's edge, read 35 ps at FF and
+# 106 ps of slew at u_tile_7 (1.7 kohm, 15.7 fF extracted), and the tile pins
+# came out 10 to 79 ps later than on global routes (runs/top-08-route.rst).
+proc ::alu_tile_pin_location {lane} {
+    set inst [[ord::get_db_block] findInst u_tile_$lane]
+    set pin [[$inst findITerm clk] getBBox]
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [list [expr {double([$pin xMin] + [$pin xMax]) / 2 / $dbu}] [expr {double([$box yMax]) / $dbu + 0.5}]]
+}
+
 # where a handle's delay goes: the gate's clock pin, or the registers' own
 proc ::alu_handle_loads {handle members} {
     lassign $handle kind name
@@ -293,7 +306,7 @@ proc ::alu_boundary_rounds {groups rounds} {
                 set count [expr {max($count, [alu_count tile [dict get $capture_need $lane] round])}]
             }
             incr inserted [alu_add_delay tile [list u_tile_$lane/clk] \
-                [alu_um_location [$block findInst u_tile_$lane]] $count u_tile_$lane/clk]
+                [alu_tile_pin_location $lane] $count u_tile_$lane/clk]
         }
         if {$inserted && $tile_rounds < $rounds} {
             incr tile_rounds
@@ -410,6 +423,14 @@ proc ::alu_boundary_report {file groups tile_insertion_by_corner} {
 # the post-route clock ECO (eco_clock.tcl) takes only the procedures
 if {[info exists ::alu_procedures_only] && $::alu_procedures_only} {
     return
+}
+
+# Late leaves of the register tree first, on placement estimates in the
+# clock-tree stage (cts_leaves.tcl).
+if {$::alu_parasitics eq "placement"} {
+    source $::env(LUNDY_ALU_FLOW)/cts_leaves.tcl
+    alu_reparent_late_leaves clk_regs $::env(ALU_LATE_LEAF) $::env(ALU_LEAF_PS_PER_UM)
+    estimate_parasitics -placement
 }
 
 # The flow sources this file inside a procedure, and the procedures below
