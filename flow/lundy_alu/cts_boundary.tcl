@@ -233,16 +233,26 @@ proc ::alu_add_delay {kind loads location count probe} {
     # clock gate, so they get stronger buffers
     set cell [dict get [dict create tile $::env(ALU_TILE_DELAY_BUFFER) leaf $::env(ALU_LEAF_DELAY_BUFFER) \
         gate $::env(ALU_DELAY_BUFFER)] $kind]
-    if {![dict exists $::alu_steps $kind]} {
+    # The step is measured on the second buffer of a chain. The first one
+    # also splits the load's wire: placed over a tile's clock pin, it added
+    # 3 ps or less, and the counts that followed ran into thousands.
+    if {![dict exists $::alu_steps $kind] && $count >= 2} {
         set before [dict get [alu_probe $probe] slow]
         alu_delay_before $loads $location 1 $cell
         alu_estimate
-        set step [expr {max(3.0, [dict get [alu_probe $probe] slow] - $before)}]
+        set first [dict get [alu_probe $probe] slow]
+        alu_delay_before $loads $location 1 $cell
+        alu_estimate
+        set second [dict get [alu_probe $probe] slow]
+        set step [expr {max(3.0, $second - $first)}]
         dict set ::alu_steps $kind $step
-        utl::info FLW 942 [format "boundary: one %s adds %.1f ps before a %s" $cell $step $kind]
-        set count [expr {int(floor(($count * $::env(ALU_DELAY_STEP) - $step) / $step + 0.3)) + 1}]
-        alu_delay_before $loads $location [expr {$count - 1}] $cell
-        return $count
+        utl::info FLW 942 [format "boundary: %s chain before a %s, first %.1f ps, then %.1f ps a buffer" \
+            $cell $kind [expr {$first - $before}] $step]
+        set rest [expr {int(round(($count * $::env(ALU_DELAY_STEP) - ($second - $before)) / $step))}]
+        if {$rest > 0} {
+            alu_delay_before $loads $location $rest $cell
+        }
+        return [expr {2 + max(0, $rest)}]
     }
     alu_delay_before $loads $location $count $cell
     return $count
@@ -289,6 +299,7 @@ proc ::alu_boundary_rounds {groups rounds} {
 
         # tiles to one arrival, late enough for every capturing register
         set latest [tcl::mathfunc::max {*}[lmap lane [dict keys $tiles] {dict get $tiles $lane slow}]]
+        set earliest [tcl::mathfunc::min {*}[lmap lane [dict keys $tiles] {dict get $tiles $lane slow}]]
         set capture_need {}
         set middle [expr {($window_low + $window_high) / 2.0}]
         dict for {handle roles} $groups {
@@ -299,12 +310,20 @@ proc ::alu_boundary_rounds {groups rounds} {
                 dict set capture_need $lane [expr {max($previous, $offset + $middle)}]
             }
         }
+        # The target is set once a call. Taken afresh each round as the
+        # latest tile, it ratcheted up with every rounded chain: the first
+        # try of the fifth pass put the tiles 125 ps later than the fourth.
+        if {$round == 0} {
+            set target $latest
+            dict for {lane need} $capture_need {
+                set target [expr {max($target, [dict get $tiles $lane slow] + $need)}]
+            }
+        }
+        utl::info FLW 947 [format "boundary round %d: tiles %.1f to %.1f ps at SS, target %.1f ps" \
+            $round $earliest $latest $target]
         set inserted 0
         for {set lane 0} {$lane < 16} {incr lane} {
-            set count [alu_count tile [expr {$latest - [dict get $tiles $lane slow]}] $::alu_tile_rounding]
-            if {[dict exists $capture_need $lane]} {
-                set count [expr {max($count, [alu_count tile [dict get $capture_need $lane] round])}]
-            }
+            set count [alu_count tile [expr {$target - [dict get $tiles $lane slow]}] $::alu_tile_rounding]
             incr inserted [alu_add_delay tile [list u_tile_$lane/clk] \
                 [alu_tile_pin_location $lane] $count u_tile_$lane/clk]
         }
