@@ -51,7 +51,9 @@ proc measure {} {
   variable source
   variable checks
   if {$stale} {
-    estimate_parasitics -$source
+    if {$source ne "extracted"} {
+      estimate_parasitics -$source
+    }
     set stale 0
     incr checks
   }
@@ -277,8 +279,10 @@ proc phase {number from to allowance need} {
   }
 }
 
-# The run keeps its variables local, clear of the flow's globals.
-proc run {} {
+# The run keeps its variables local, clear of the flow's globals. With
+# extracted parasitics read from SPEF the networks stay on the nets through a
+# swap, so nothing is estimated again.
+proc run {{parasitics estimated}} {
   # session
   if {[[ord::get_db] getChip] eq "NULL" || [ord::get_db_block] eq "NULL"} {
     utl::error FLW 932 "vt recovery: no design loaded"
@@ -294,10 +298,13 @@ proc run {} {
   if {[llength [all_clocks]] == 0} {
     utl::error FLW 932 "vt recovery: no clock defined, read the SDC first"
   }
-  if {![est::have_estimated_parasitics]} {
+  if {$parasitics eq "extracted"} {
+    variable source extracted
+  } elseif {![est::have_estimated_parasitics]} {
     utl::error FLW 932 "vt recovery: no estimated parasitics, run estimate_parasitics first"
+  } else {
+    variable source [expr {[grt::have_routes] ? "global_routing" : "placement"}]
   }
-  variable source [expr {[grt::have_routes] ? "global_routing" : "placement"}]
   variable stale 0
   variable checks 0
   variable kept 0
@@ -365,5 +372,3 @@ proc run {} {
 }
 
 }
-
-vt_recover::run

@@ -2,6 +2,7 @@ source $::env(LUNDY_ALU_FLOW)/report.tcl
 
 # Vt recovery once timing is repaired, with margin left for routing
 source $::env(LUNDY_ROOT)/flow/vt_recover.tcl
+vt_recover::run
 
 # Slew, again after the incremental route. The flow's one repair after global
 # routing buffers the long broadcast and constant-store nets, and the
