@@ -91,7 +91,18 @@ grt_inputs = $(tile_flow)/route.mk \
 	$(tile_flow)/grt_post.tcl
 
 final_inputs = $(tile_flow)/final.mk \
-	$(tile_flow)/final_report.tcl
+	$(tile_flow)/final_report.tcl \
+	$(leakage_inputs) \
+	constraints/lundy_tile_func.sdc \
+	constraints/lundy_tile_shift.sdc
+
+leakage_inputs = flow/leakage_extract.tcl \
+	flow/leakage.tcl \
+	flow/leakage_apply.tcl \
+	flow/leakage_check.tcl \
+	flow/vt_recover.tcl \
+	flow/icg_liberty.tcl \
+	tools/vt_mix.tcl
 
 views_inputs = $(tile_flow)/views.tcl \
 	$(tile_flow)/abstract.tcl
@@ -129,9 +140,25 @@ $(tile_stamps)/route.done: $(tile_stamps)/route.hash $(tile_stamps)/grt.done
 	$(tile_route_orfs) do-5_2_route
 	touch $@
 
+# Leakage recovery on the filled database: the cells on the tile's port
+# paths and on their nets keep their threshold voltage, so that the views
+# that the top is built on stay as they are.
 $(tile_stamps)/final.done: $(tile_stamps)/final.hash $(tile_stamps)/route.done
 	$(tile_layout_orfs) do-5_3_fillcell do-5_route do-5_route.sdc
-	$(tile_layout_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(tile_layout_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	cp $(tile_results)/6_1_fill.odb $(tile_results)/6_1_fill_unrecovered.odb
+	$(tile_layout_orfs) run RUN_SCRIPT=$(CURDIR)/flow/leakage_extract.tcl RUN_LOG_NAME_STEM=6_1_leakage_extract
+	$(tile_layout_orfs) run RUN_SCRIPT=$(CURDIR)/flow/leakage.tcl RUN_LOG_NAME_STEM=6_1_leakage LEAKAGE_KEEP_INTERFACE=1
+	$(tile_layout_orfs) run RUN_SCRIPT=$(CURDIR)/flow/leakage_apply.tcl RUN_LOG_NAME_STEM=6_1_leakage_apply
+	$(foreach mode,func shift,$(tile_layout_orfs) run RUN_SCRIPT=$(CURDIR)/flow/leakage_check.tcl \
+		RUN_LOG_NAME_STEM=6_1_leakage_check_$(mode) LEAKAGE_CHECK_MODE=$(mode) \
+		LEAKAGE_CHECK_SDC=$(CURDIR)/constraints/lundy_tile_$(mode).sdc \
+		CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' &&) true
+	$(tile_layout_orfs) run RUN_SCRIPT=$(CURDIR)/tools/vt_mix.tcl RUN_LOG_NAME_STEM=6_1_vt_mix_unrecovered \
+		VT_ODB=$(tile_results)/6_1_fill_unrecovered.odb VT_WORK=$(tile_work)/objects/vt VT_MAX_SLVT_PCT=100 VT_MIN_RVT_PCT=0
+	$(tile_layout_orfs) run RUN_SCRIPT=$(CURDIR)/tools/vt_mix.tcl RUN_LOG_NAME_STEM=6_1_vt_mix_recovered \
+		VT_ODB=$(tile_results)/6_1_fill.odb VT_WORK=$(tile_work)/objects/vt
+	$(tile_layout_orfs) do-6_report
 	$(tile_layout_orfs) do-gds
 	touch $@
 
@@ -172,3 +199,4 @@ FORCE:
 -include flow/pictures.mk
 -include flow/signoff.mk
 -include flow/flat.mk
+-include flow/handoff.mk
