@@ -166,13 +166,26 @@ top's launching flip-flops (broadcast, load and reset registers) are clocked
 10 to 30 ps after the tile's flip-flops, and the top's export capture
 flip-flops 10 to 30 ps before them.
 
+The stock tree of a 6:1 die ends some leaves of the register tree far
+from the branch that feeds them, behind several wire repeaters, and the
+balance below can only add delay. Before the balance,
+``flow/lundy_alu/cts_leaves.tcl`` therefore takes each register leaf more
+than 40 ps after the tree's median arrival at SS and connects it to the
+tree net that brings it nearest the median, counting the new wire at
+0.46 ps/um. The move is kept only where the leaf arrives at least 20 ps
+earlier, and the repeaters that served only the old connection are
+removed.
+
 A script after the tree (``flow/lundy_alu/cts_boundary.tcl``) sets these
 offsets with delay buffers. A group is the registers behind one clock gate,
 or the ungated registers of one leaf net, and its delay goes in front of the
 gate's clock pin or the registers' own. The script works in this order:
 
 #. The sixteen tile pins are brought to one arrival, late enough for every
-   export group to sit 20 ps before its tile.
+   export group to sit 20 ps before its tile. That arrival is fixed once,
+   from the latest tile and the export groups' needs, and each tile's chain
+   of ``BUFx6f_ASAP7_75t_SL`` is placed over the tile's ``clk`` pin, so that
+   the last net of the chain is short.
 #. Each group that launches into a tile or captures from it is delayed
    until its mean arrival at SS is 20 ps after or before its tile.
 #. Every other group is delayed to the tiles' mean arrival.

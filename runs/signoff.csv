@@ -22,8 +22,8 @@ lundy_tile,excepted_endpoints,0
 lundy_tile,exceptions,2
 lundy_tile,hold_slack_ns,0.00755
 lundy_tile,period_ns,1.06667
-lundy_tile,power_mw,6.88729
-lundy_tile,setup_slack_ns,0.106295
+lundy_tile,power_mw,6.60331
+lundy_tile,setup_slack_ns,0.017852
 lundy_tile,synth_cells,30046
 lundy_tile,timed_endpoints,11308
 lundy_tile,wire_length_um,176587
