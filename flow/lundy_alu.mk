@@ -191,11 +191,7 @@ alu_grt_inputs = $(alu_flow)/route.mk \
 alu_final_inputs = $(alu_flow)/final.mk \
 	$(alu_flow)/final_rc.tcl \
 	$(alu_flow)/final_report.tcl \
-	$(alu_tile_routed)/lundy_tile.gds \
-	$(alu_tile_routed)/lundy_tile_tt.lib \
-	$(addprefix $(alu_root)/,$(leakage_inputs)) \
-	$(alu_root)/constraints/lundy_alu_func.sdc \
-	$(alu_root)/constraints/lundy_alu_shift.sdc
+	$(alu_tile_routed)/lundy_tile.gds
 
 $(eval $(call alu_stage_hash,cts,$(alu_cts_inputs),place,$(alu_layout_dont_use)))
 $(eval $(call alu_stage_hash,grt,$(alu_grt_inputs),cts))
@@ -208,8 +204,7 @@ alu_eco_clock_slew = 70
 alu_eco_inputs = $(alu_flow)/eco_extract.tcl $(alu_flow)/eco_clock.tcl $(alu_flow)/cts_boundary.tcl \
 	$(alu_flow)/eco.tcl $(alu_flow)/eco_apply.tcl
 $(eval $(call alu_stage_hash,eco,$(alu_eco_inputs),route,$(alu_eco_clock_tolerance) $(alu_eco_clock_slew)))
-alu_leakage_checks = LEAKAGE_RVT_CHECKS=36 LEAKAGE_LVT_CHECKS=14
-$(eval $(call alu_stage_hash,final,$(alu_final_inputs),eco,$(alu_leakage_checks)))
+$(eval $(call alu_stage_hash,final,$(alu_final_inputs),eco))
 
 top-cts: $(alu_stamps)/cts.done
 top-grt: $(alu_stamps)/grt.done
@@ -243,24 +238,9 @@ $(alu_stamps)/eco.done: $(alu_stamps)/eco.hash $(alu_stamps)/route.done
 	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_flow)/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply
 	touch $@
 
-# leakage recovery on the filled database, as at the tile but with every
-# cell free to move
 $(alu_stamps)/final.done: $(alu_stamps)/final.hash $(alu_stamps)/eco.done
 	$(alu_layout_orfs) do-5_3_fillcell do-5_route do-5_route.sdc
-	$(alu_layout_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
-	cp $(alu_results)/6_1_fill.odb $(alu_results)/6_1_fill_unrecovered.odb
-	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_root)/flow/leakage_extract.tcl RUN_LOG_NAME_STEM=6_1_leakage_extract
-	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_root)/flow/leakage.tcl RUN_LOG_NAME_STEM=6_1_leakage $(alu_leakage_checks)
-	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_root)/flow/leakage_apply.tcl RUN_LOG_NAME_STEM=6_1_leakage_apply
-	$(foreach mode,func shift,$(alu_layout_orfs) run RUN_SCRIPT=$(alu_root)/flow/leakage_check.tcl \
-		RUN_LOG_NAME_STEM=6_1_leakage_check_$(mode) LEAKAGE_CHECK_MODE=$(mode) \
-		LEAKAGE_CHECK_SDC=$(alu_root)/constraints/lundy_alu_$(mode).sdc CORNERS='slow typical fast' \
-		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ALU_TILE_VIEWS_DIR)/lundy_tile_tt.lib' &&) true
-	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_root)/tools/vt_mix.tcl RUN_LOG_NAME_STEM=6_1_vt_mix_unrecovered \
-		VT_ODB=$(alu_results)/6_1_fill_unrecovered.odb VT_WORK=$(alu_work)/objects/vt VT_MAX_SLVT_PCT=100 VT_MIN_RVT_PCT=0
-	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_root)/tools/vt_mix.tcl RUN_LOG_NAME_STEM=6_1_vt_mix_recovered \
-		VT_ODB=$(alu_results)/6_1_fill.odb VT_WORK=$(alu_work)/objects/vt
-	$(alu_layout_orfs) do-6_report
+	$(alu_layout_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(alu_layout_orfs) do-gds
 	touch $@
 
