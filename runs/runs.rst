@@ -158,3 +158,13 @@ worst hold slack at that stage, area is the placed cell area without fill.
      - 0
      - 0
      - 3,806 um2 of own cells, 468.2 mm of wire
+   * - ``tile-09-leakage``
+     - ``582d183``
+     - tile rebuilt on a new machine, leakage recovery in the final stage
+     - routed, sign-off run (PASS)
+     - +17.9 ps
+     - 0
+     - +7.6 ps (FF)
+     - 0
+     - 0
+     - 3,999 um2 with taps, 52.9% of the core, 5.7% SLVT

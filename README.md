@@ -29,7 +29,7 @@ figures are from `signoff` 1.6d with extracted parasitics.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 937.5 MHz | tile: +106.3 ps setup, +7.6 ps hold at sign-off (PASS); top: -7.3 ps setup on one clock-gate enable, hold -18.9 ps at FF on 59 endpoints at `u_tile_7`'s pins | `runs/tile-08-port-hold.rst`, `runs/top-07-route.rst` |
+| Core clock, SS 0.63 V 100 C | 937.5 MHz | tile: +17.9 ps setup after leakage recovery, +7.6 ps hold at sign-off (PASS); top: -7.3 ps setup on one clock-gate enable, hold -18.9 ps at FF on 59 endpoints at `u_tile_7`'s pins | `runs/tile-09-leakage.rst`, `runs/top-07-route.rst` |
 | Sustained issue | 1 bundle per cycle | 1000 bundles per 1000 cycles | `lundy_alu_tb` workload run, `signoff` goals |
 | FMA latency, issue to register write | at most 11 cycles | 9 | `lundy_alu_tb` latency run |
 | Transcendental latency | at most 16 cycles | 11 | `lundy_alu_tb` latency run |
@@ -42,11 +42,12 @@ figures are from `signoff` 1.6d with extracted parasitics.
 | Tile clock tree | below 180 ps at SS, skew below 30 ps | SS view 133.9 to 179.4 ps, registers' skew 24.9 ps | `runs/tile-08-port-hold.rst` |
 | Port-register skew | 53.3 ps | tile 8.2 ps; top 173.0 ps at SS on three chain-end registers, every other port register within 53.3 ps | `runs/tile-08-port-hold.rst`, `runs/top-07-route.rst` |
 | Transcendental accuracy | 1 ulp (SIN, COS: or 2^-12) | worst 0.6327 ulp where above 2^-12 | `runs/xcu_accuracy.txt` |
-| Vt mix | SLVT at most 35%, RVT at least 30% | routed tile 25.3% SLVT, 56.7% RVT; routed top 19.5% SLVT, 43.5% RVT | `runs/tile-08-port-hold.rst`, `runs/top-07-route.rst` |
+| Vt mix | SLVT at most 35%, RVT at least 30% | recovered tile 5.7% SLVT, 81.9% RVT; routed top 19.5% SLVT, 43.5% RVT | `runs/tile-09-leakage.rst`, `runs/top-07-route.rst` |
+| Leakage at TT | recovered, reported per level | tile 118.07 uW before and 59.20 uW after recovery | `runs/tile-09-leakage.rst`, `doc/vt_report.rst` |
 | Static IR drop | 2% per rail (tile 0.6%, top 1.4%) | tile 0.353% (VDD), 0.229% (VSS); top 1.240%, 1.221%; sum 1.593% and 1.450% | `runs/tile-08-port-hold.rst`, `runs/top-07-route.rst` |
 | Die area goal | at most 166,000 um2 | 165,435.6 um2 | `runs/top-07-route.rst` |
 | Flat timing | the same targets | setup -27.0 ps at SS on 3 top port paths; hold at FF +7.5 ps inside 15 tiles, -26.3 ps inside `u_tile_7` (133 endpoints), -7.3 ps at the top's registers | `runs/flat-03-top-07.rst` |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 checks); top: SIGNOFF OPEN, 26 checks pass, slack, clocks and electrical open | `runs/tile-08-port-hold.rst`, `runs/top-07-route.rst` |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 checks, recovered database); top: SIGNOFF OPEN, 26 checks pass, slack, clocks and electrical open | `runs/tile-09-leakage.rst`, `runs/top-07-route.rst` |
 
 ## Status
 
