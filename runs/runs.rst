@@ -168,3 +168,13 @@ worst hold slack at that stage, area is the placed cell area without fill.
      - 0
      - 0
      - 3,999 um2 with taps, 52.9% of the core, 5.7% SLVT
+   * - ``top-08-route``
+     - ``324c255``
+     - fifth pass, rebuilt from synthesis: late leaves re-parented, tile chains at the clock pin
+     - routed, GDS, sign-off run (slack, clocks, electrical OPEN; DRC not finished)
+     - -19.1 ps
+     - -19.1 ps
+     - -12.9 ps (SS), -19.9 ps (FF)
+     - 0
+     - not finished
+     - 27,120 standard cells after global route

@@ -1,0 +1,655 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set step [expr {[env_var_exists_and_non_empty ECO_ROUTE_STEP] ? $::env(ECO_ROUTE_STEP) : "repair"}]
+if {$step ni {repair check}} {
+  utl::error FLW 873 "eco route: ECO_ROUTE_STEP is $step, not repair or check"
+}
+set sdc [expr {[env_var_exists_and_non_empty ECO_ROUTE_SDC] ? $::env(ECO_ROUTE_SDC) : "5_1_grt.sdc"}]
+set input [file rootname $::env(ECO_ROUTE_INPUT)]
+set output [file rootname $::env(ECO_ROUTE_OUTPUT)]
+if {$input eq $output} {
+  utl::error FLW 873 "eco route: input and output are both $input.odb"
+}
+set summary_file $::env(REPORTS_DIR)/${output}_eco.rpt
+set hold_corner [expr {[env_var_exists_and_non_empty ECO_ROUTE_HOLD_CORNER] ? $::env(ECO_ROUTE_HOLD_CORNER) : "fast"}]
+set setup_corner [expr {[env_var_exists_and_non_empty ECO_ROUTE_SETUP_CORNER] ? $::env(ECO_ROUTE_SETUP_CORNER) : "slow"}]
+set hold_margin [expr {[env_var_exists_and_non_empty ECO_ROUTE_HOLD_MARGIN] ? $::env(ECO_ROUTE_HOLD_MARGIN) : 0.0}]
+set setup_margin [expr {[env_var_exists_and_non_empty ECO_ROUTE_SETUP_MARGIN] ? $::env(ECO_ROUTE_SETUP_MARGIN) : 0.0}]
+foreach corner [list $hold_corner $setup_corner] {
+  if {$corner ni [env_var_or_empty CORNERS]} {
+    utl::error FLW 873 "eco route: corner $corner is not in CORNERS ([env_var_or_empty CORNERS])"
+  }
+}
+
+namespace eval eco_route {
+
+proc ps {value} {
+  if {abs($value) > 1e6} {
+    return inf
+  }
+  format %.1f $value
+}
+
+proc goal {corner side} {
+  if {$side eq "min" && $corner eq $::hold_corner} {
+    return $::hold_margin
+  }
+  if {$side eq "max" && $corner eq $::setup_corner} {
+    return $::setup_margin
+  }
+  return 0.0
+}
+
+proc measure {} {
+  set timing {}
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+      dict set timing $corner $side wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      dict set timing $corner $side tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+  }
+  dict set timing slew [sta::max_slew_violation_count]
+  dict set timing cap [sta::max_capacitance_violation_count]
+  return $timing
+}
+
+# A worst slack may fall as far as its goal, a total may not fall at all,
+# and the electrical counts may not rise.
+proc worse {before after} {
+  set found {}
+  foreach corner $::env(CORNERS) {
+    foreach side {max min} {
+      set label "[dict get {max setup min hold} $side] $corner"
+      set floor [expr {min([dict get $before $corner $side wns], [goal $corner $side])}]
+      if {[dict get $after $corner $side wns] < $floor - 0.001} {
+        lappend found "$label worst"
+      }
+      if {[dict get $after $corner $side tns] < [dict get $before $corner $side tns] - 0.001} {
+        lappend found "$label total"
+      }
+    }
+  }
+  foreach quantity {slew cap} {
+    if {[dict get $after $quantity] > [dict get $before $quantity]} {
+      lappend found $quantity
+    }
+  }
+  return $found
+}
+
+proc slack {pin corner side} {
+  set paths [find_timing_paths -path_delay $side -to $pin -corner [sta::find_scene $corner]]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  sta::time_sta_ui [[lindex $paths 0] slack]
+}
+
+# endpoints under a margin, worst first, with the driver pins of their path
+# read at once, since the timer frees its path objects on the next search
+proc endpoints {corner side margin} {
+  set ends {}
+  foreach end [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 100000 \
+                 -endpoint_path_count 1 -corner [sta::find_scene $corner] -sort_by_slack] {
+    set pin [get_full_name [$end pin]]
+    if {[dict exists $ends $pin]} {
+      continue
+    }
+    set drivers {}
+    foreach step [[$end path] pins] {
+      if {[$step is_driver] && ![sta::is_clock $step]} {
+        lappend drivers [get_full_name $step]
+      }
+    }
+    dict set ends $pin [list [sta::time_sta_ui [$end slack]] $drivers]
+  }
+  return $ends
+}
+
+proc estimate {pins} {
+  foreach pin $pins {
+    est::estimate_parasitic_net [get_nets -of_objects $pin]
+  }
+}
+
+# a delay cell between a load pin and its net: returns {cell net load pin}
+proc insert {pin_name master} {
+  variable inserted
+  set pin [get_pins $pin_name]
+  set iterm [sta::sta_to_db_pin $pin]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[$iterm getInst] getBBox]
+  set x [expr {double([$box xMin]) / $dbu}]
+  set y [expr {double([$box yMin]) / $dbu}]
+  set cell [insert_buffer -buffer_cell $master -load_pins [list $pin] -location [list $x $y] \
+              -buffer_name eco_hold_[incr inserted] -net_name eco_hold_net_$inserted]
+  set cell [sta::sta_to_db_inst $cell]
+  estimate [list $pin [get_pins [$cell getName]/A]]
+  return [list $cell [$iterm getNet] $iterm $pin_name]
+}
+
+# The load goes back to its first net by odb, which keeps that net and its
+# wires; insert_buffer's own removal may keep the new net instead.
+proc remove {record} {
+  lassign $record cell new_net iterm pin
+  set net [[$cell findITerm A] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $new_net
+  $iterm connect $net
+  estimate [list [get_pins $pin]]
+}
+
+# the masters that a setup path may take for a cell: a faster threshold
+# voltage of the same size first, then the next size of the same voltage
+proc faster {master} {
+  if {![regexp {^(.*?)x([0-9p]+f?)_ASAP7_75t_(SL|L|R)$} $master -> kind size flavour]} {
+    return {}
+  }
+  set moves {}
+  set next [dict get {R L L SL SL ""} $flavour]
+  if {$next ne "" && [usable ${kind}x${size}_ASAP7_75t_$next]} {
+    lappend moves ${kind}x${size}_ASAP7_75t_$next
+  }
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  set larger ""
+  set larger_area 1e9
+  foreach cell [get_lib_cells */${kind}x*_ASAP7_75t_$flavour] {
+    set name [get_name $cell]
+    if {![regexp "^${kind}x\[0-9p\]+f?_ASAP7_75t_$flavour\$" $name] || ![usable $name]} {
+      continue
+    }
+    set cell_area [get_property $cell area]
+    if {$cell_area > $area && $cell_area < $larger_area} {
+      set larger $name
+      set larger_area $cell_area
+    }
+  }
+  if {$larger ne ""} {
+    lappend moves $larger
+  }
+  return $moves
+}
+
+# DONT_USE_CELLS is matched by name, since set_dont_use leaves the
+# Liberty cells' dont_use property as it is
+proc usable {master} {
+  if {![llength [get_lib_cells -quiet */$master]] || [[ord::get_db] findMaster $master] eq "NULL"} {
+    return 0
+  }
+  foreach pattern [env_var_or_empty DONT_USE_CELLS] {
+    if {[string match $pattern $master]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc same_footprint {first second} {
+  set first [[ord::get_db] findMaster $first]
+  set second [[ord::get_db] findMaster $second]
+  expr {[$first getWidth] == [$second getWidth] && [$first getHeight] == [$second getHeight]
+        && [regsub {_ASAP7_75t_\w+$} [$first getName] {}] eq [regsub {_ASAP7_75t_\w+$} [$second getName] {}]}
+}
+
+# the router's checker report, as a dict from {type layer box} to the
+# sources of each marker there
+proc markers {file} {
+  if {![file exists $file]} {
+    utl::error FLW 889 "eco route: no $file; run flow/eco_route_extract.tcl on its database"
+  }
+  set stream [open $file]
+  set lines [split [string trimright [read $stream] \n] \n]
+  close $stream
+  set markers {}
+  for {set index 0} {$index < [llength $lines]} {incr index 3} {
+    lassign [lrange $lines $index $index+2] type sources box
+    if {![regexp {^violation type: (.+)$} $type -> type]
+        || ![regexp {^\s+srcs:(.*)$} $sources -> sources]
+        || ![regexp {^\s+bbox = (.+) on Layer (\S+)$} $box -> box layer]} {
+      utl::error FLW 889 "eco route: marker [expr {$index / 3 + 1}] not understood in $file"
+    }
+    dict lappend markers [list $type $layer $box] [string trim $sources]
+  }
+  return $markers
+}
+
+proc count {file} {
+  set total 0
+  foreach sources [dict values [markers $file]] {
+    incr total [llength $sources]
+  }
+  return $total
+}
+
+# markers of the second report beyond those of the first at the same place,
+# each as {{type layer box} sources}
+proc fresh {first second} {
+  set found {}
+  dict for {marker sources} $second {
+    set old [expr {[dict exists $first $marker] ? [llength [dict get $first $marker]] : 0}]
+    foreach entry [lrange $sources $old end] {
+      lappend found [list $marker $entry]
+    }
+  }
+  return $found
+}
+
+proc signal_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+}
+
+# report lines the check reads back
+proc eco_record {line} {
+  global summary
+  puts $summary $line
+  flush $summary
+}
+
+proc eco_time {label start} {
+  set seconds [expr {[clock seconds] - $start}]
+  utl::info FLW 874 "eco route: $label took $seconds s"
+  eco_record [list time $label $seconds]
+}
+
+if {$step eq "repair"} {
+  set start [clock seconds]
+  load_design $input.odb $sdc
+  set_propagated_clock [all_clocks]
+  # Extracting here would drop the router's patch wires from the database
+  # that this session writes (runs/top-05-route.rst), so the parasitics come
+  # from flow/eco_route_extract.tcl.
+  set spef $::env(RESULTS_DIR)/$input.spef
+  if {![file exists $spef]} {
+    utl::error FLW 875 "eco route: no $spef; run flow/eco_route_extract.tcl on $input.odb first"
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set summary [open $summary_file w]
+  eco_time load $start
+
+  set start [clock seconds]
+  set initial [eco_route::measure]
+  dict for {corner sides} [dict remove $initial slew cap] {
+    dict for {side figures} $sides {
+      eco_record [list before $corner $side [eco_route::ps [dict get $figures wns]] [eco_route::ps [dict get $figures tns]]]
+    }
+  }
+  set hold_ends [eco_route::endpoints $hold_corner min $hold_margin]
+  set setup_ends [eco_route::endpoints $setup_corner max $setup_margin]
+  utl::info FLW 876 "eco route: [dict size $hold_ends] hold endpoints under $hold_margin ps at $hold_corner, [dict size $setup_ends] setup endpoints under $setup_margin ps at $setup_corner"
+  dict for {pin entry} $hold_ends {
+    eco_record [list target hold $pin $hold_corner $hold_margin [eco_route::ps [lindex $entry 0]]]
+  }
+  dict for {pin entry} $setup_ends {
+    eco_record [list target setup $pin $setup_corner $setup_margin [eco_route::ps [lindex $entry 0]]]
+  }
+
+  # The incremental global route watches every edit from here on, trials
+  # that are undone included.
+  remove_fillers
+  global_route -start_incremental
+
+  # hold: delay cells
+  # Each endpoint tries every delay cell and keeps the smallest that reaches
+  # the margin, or else the largest that helps; a cell that leaves any
+  # figure worse is undone. A chain grows by one cell a round.
+  set delay_cells {}
+  foreach master [expr {[env_var_exists_and_non_empty ECO_ROUTE_DELAY_CELLS] ? $::env(ECO_ROUTE_DELAY_CELLS) :
+                        "HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R"}] {
+    if {[eco_route::usable $master]} {
+      lappend delay_cells $master
+    }
+  }
+  utl::info FLW 877 "eco route: delay cells [join $delay_cells {, }]"
+  if {[dict size $hold_ends] && ![llength $delay_cells]} {
+    utl::error FLW 878 "eco route: no delay cell is usable (ECO_ROUTE_DELAY_CELLS, DONT_USE_CELLS)"
+  }
+  # Routing and extraction move a slack by a few ps either way (up to 4 ps
+  # on gcd), so the repair aims over the margins that the check judges.
+  set guard [expr {[env_var_exists_and_non_empty ECO_ROUTE_GUARD] ? $::env(ECO_ROUTE_GUARD) : 2.0}]
+  set hold_aim [expr {$hold_margin + $guard}]
+  set setup_aim [expr {$setup_margin + $guard}]
+  set eco_route::inserted 0
+  set added {}
+  set current $initial
+  set rounds [expr {[env_var_exists_and_non_empty ECO_ROUTE_ROUNDS] ? $::env(ECO_ROUTE_ROUNDS) : 4}]
+  set waiting [dict keys $hold_ends]
+  for {set round 1} {$round <= $rounds && [llength $waiting]} {incr round} {
+    set still {}
+    foreach pin $waiting {
+      set before [eco_route::slack $pin $hold_corner min]
+      if {$before >= $hold_aim} {
+        continue
+      }
+      if {![llength [get_pins -quiet $pin]]} {
+        utl::warn FLW 879 "eco route: hold endpoint $pin is a port, left as it is"
+        continue
+      }
+      set best ""
+      foreach master $delay_cells {
+        set record [eco_route::insert $pin $master]
+        set after [eco_route::slack $pin $hold_corner min]
+        set found [eco_route::worse $current [set timing [eco_route::measure]]]
+        eco_route::remove $record
+        if {[llength $found] || $after <= $before + 0.1} {
+          continue
+        }
+        if {$best eq "" || ([lindex $best 1] < $hold_aim && $after > [lindex $best 1])
+            || ($after >= $hold_aim && $after < [lindex $best 1])} {
+          set best [list $master $after]
+        }
+      }
+      if {$best eq ""} {
+        utl::info FLW 880 "eco route: $pin at [eco_route::ps $before] ps, no delay cell without loss elsewhere"
+        continue
+      }
+      set record [eco_route::insert $pin [lindex $best 0]]
+      set current [eco_route::measure]
+      lappend added [lindex $record 0]
+      eco_record [list added [[lindex $record 0] getName] [lindex $best 0] $pin]
+      utl::info FLW 881 "eco route: round $round $pin [eco_route::ps $before] -> [eco_route::ps [lindex $best 1]] ps with [lindex $best 0]"
+      if {[lindex $best 1] < $hold_aim} {
+        lappend still $pin
+      }
+    }
+    set waiting $still
+  }
+
+  # setup: faster and larger cells
+  # Each round tries every move on every cell of the path and keeps the one
+  # that gains most without loss elsewhere.
+  set resized {}
+  set original_masters {}
+  dict for {pin entry} $setup_ends {
+    for {set round 1} {$round <= $rounds} {incr round} {
+      set before [eco_route::slack $pin $setup_corner max]
+      if {$before >= $setup_aim} {
+        break
+      }
+      set best ""
+      set best_slack $before
+      foreach driver [lindex $entry 1] {
+        set cell [get_cells -of_objects [get_pins $driver]]
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [$inst isFixed]} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        foreach move [eco_route::faster $master] {
+          # A move that changes the footprint reroutes every net of the
+          # cell, so it is left out on cells with a large net.
+          if {![eco_route::same_footprint $master $move]} {
+            set large 0
+            foreach net [eco_route::signal_nets $inst] {
+              if {[llength [$net getITerms]] > 24} {
+                set large 1
+              }
+            }
+            if {$large} {
+              continue
+            }
+          }
+          replace_cell $cell $move
+          set after [eco_route::slack $pin $setup_corner max]
+          set found [eco_route::worse $current [eco_route::measure]]
+          replace_cell $cell $master
+          if {![llength $found] && $after > $best_slack + 0.1} {
+            set best [list $cell $inst $master $move]
+            set best_slack $after
+          }
+        }
+      }
+      if {$best eq ""} {
+        utl::info FLW 882 "eco route: setup $pin at [eco_route::ps $before] ps, no move without loss elsewhere"
+        break
+      }
+      lassign $best cell inst master move
+      replace_cell $cell $move
+      set current [eco_route::measure]
+      if {![dict exists $original_masters [$inst getName]]} {
+        dict set original_masters [$inst getName] $master
+      }
+      utl::info FLW 883 "eco route: setup $pin [eco_route::ps $before] -> [eco_route::ps $best_slack] ps, [$inst getName] $master -> $move"
+    }
+  }
+  dict for {name master} $original_masters {
+    set inst [[ord::get_db_block] findInst $name]
+    if {![eco_route::same_footprint $master [[$inst getMaster] getName]]} {
+      lappend resized $inst
+    }
+    eco_record [list resized $name $master [[$inst getMaster] getName]]
+  }
+  utl::info FLW 884 "eco route: [llength $added] delay cells added, [llength $resized] cells resized, [expr {[dict size $original_masters] - [llength $resized]}] swapped to another threshold voltage"
+  eco_time timing $start
+
+  # legalize the new and resized cells alone
+  set start [clock seconds]
+  set changed [concat $added $resized]
+  set moving {}
+  foreach inst $changed {
+    dict set moving [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_connect
+  eco_time placement $start
+
+  # new routes
+  set start [clock seconds]
+  set rerouted {}
+  foreach inst $changed {
+    foreach net [eco_route::signal_nets $inst] {
+      dict set rerouted [$net getName] $net
+    }
+  }
+  dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 885 "eco route: [dict size $rerouted] nets to route again"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${output}.rpt
+  eco_time global_route $start
+
+  # detailed route
+  # On a database read from disk the router routes every net again from the
+  # stored guides, so this costs about as much as the route stage itself.
+  set start [clock seconds]
+  set_propagated_clock [all_clocks]
+  set arguments {}
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  lappend arguments -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt -verbose 1
+
+  # A pin that the router finds without access point stops it (DRT-1231),
+  # also on nets that were not touched. Those nets lose their wires too and
+  # the route starts again.
+  set attempts 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {DRT-1231\][^\n]*?\s(\S+/\S+)\s} $log]
+    if {![llength $pins] || [incr attempts] > 3} {
+      utl::error FLW 886 "eco route: detailed_route stopped: $message"
+    }
+    foreach {line pin} $pins {
+      set separator [string last / $pin]
+      set inst [[ord::get_db_block] findInst [string range $pin 0 $separator-1]]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin $separator+1 end]]}]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 886 "eco route: DRT-1231 on $pin, which has no net"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::info FLW 887 "eco route: DRT-1231 on $pin, wires of [$net getName] destroyed"
+    }
+  }
+  set violations [drt::detailed_route_num_drvs]
+
+  # The router can end at 0 violations while its checker, run on the result,
+  # finds corner-spacing markers on M2 and M3 (gcd and the held-wiring trial
+  # of runs/top-07-route.rst). The nets of each marker that the input did not
+  # have lose their wires and are routed again in this session.
+  set baseline [eco_route::markers $::env(REPORTS_DIR)/${input}_markers.rpt]
+  for {set pass 1} {$violations == 0} {incr pass} {
+    set file $::env(REPORTS_DIR)/${output}_pass${pass}_markers.rpt
+    drt::check_drc -output_file $file
+    set new_markers [eco_route::fresh $baseline [eco_route::markers $file]]
+    utl::info FLW 895 "eco route: checker pass $pass, [llength $new_markers] markers that the input did not have"
+    if {![llength $new_markers] || $pass > 3} {
+      break
+    }
+    set nets {}
+    foreach marker $new_markers {
+      foreach source [lindex $marker 1] {
+        if {[regexp {^net:(.+)$} $source -> name] && [set net [[ord::get_db_block] findNet $name]] ne "NULL"
+            && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          dict set nets $name $net
+        }
+      }
+    }
+    if {![dict size $nets]} {
+      break
+    }
+    dict for {name net} $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::info FLW 896 "eco route: wires of [join [dict keys $nets] {, }] destroyed"
+    detailed_route {*}$arguments
+    set violations [drt::detailed_route_num_drvs]
+  }
+  eco_record [list violations $violations]
+  utl::info FLW 888 "eco route: $violations router violations after the ECO route"
+  eco_time detailed_route $start
+
+  set start [clock seconds]
+  if {![design_is_routed]} {
+    utl::error FLW 888 "eco route: unrouted nets are left"
+  }
+  write_db $::env(RESULTS_DIR)/$output.odb
+  eco_time write $start
+  close $summary
+  exit
+}
+
+# check
+load_design $output.odb $sdc
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$output.spef
+}
+set failures {}
+
+# the repair's record
+set stream [open $summary_file]
+set targets {}
+set before {}
+set violations ""
+foreach line [split [string trimright [read $stream] \n] \n] {
+  set fields [expr {[string is list $line] ? [llength $line] : 0}]
+  switch -- [lindex $line 0]/$fields {
+    time/3 - added/4 - resized/4 {}
+    before/5 {
+      dict set before [lindex $line 1] [lindex $line 2] [lrange $line 3 4]
+    }
+    target/6 {
+      lappend targets [lrange $line 1 end]
+    }
+    violations/2 {
+      set violations [lindex $line 1]
+    }
+    default {
+      utl::error FLW 889 "eco route: line not understood in $summary_file: $line"
+    }
+  }
+}
+close $stream
+if {![string is integer -strict $violations] || ![dict size $before]} {
+  utl::error FLW 889 "eco route: $summary_file has no router count or no timing, the repair did not finish"
+}
+if {$violations > 0} {
+  lappend failures "$violations router violations"
+}
+
+# markers of the output against those of the input
+set new_markers [eco_route::fresh [eco_route::markers $::env(REPORTS_DIR)/${input}_markers.rpt] \
+                   [eco_route::markers $::env(REPORTS_DIR)/${output}_markers.rpt]]
+foreach marker $new_markers {
+  utl::warn FLW 890 "eco route: new marker [lindex $marker 0 0] on [lindex $marker 0 1] at [lindex $marker 0 2]"
+}
+utl::info FLW 891 "eco route: router's checker [eco_route::count $::env(REPORTS_DIR)/${input}_markers.rpt] markers on $input.odb, [eco_route::count $::env(REPORTS_DIR)/${output}_markers.rpt] on $output.odb, [llength $new_markers] new"
+if {[llength $new_markers]} {
+  lappend failures "[llength $new_markers] new markers"
+}
+
+# targets and figures on the extracted output
+set still 0
+foreach target $targets {
+  lassign $target kind pin corner margin slack
+  set side [dict get {hold min setup max} $kind]
+  set after [eco_route::slack $pin $corner $side]
+  utl::info FLW 892 "eco route: $kind $pin at $corner $slack -> [eco_route::ps $after] ps (margin $margin)"
+  if {$after < $margin} {
+    incr still
+  }
+}
+if {$still} {
+  lappend failures "$still of [llength $targets] target endpoints under their margin"
+}
+set after [eco_route::measure]
+foreach corner $::env(CORNERS) {
+  foreach side {max min} {
+    lassign [dict get $before $corner $side] wns tns
+    set now_wns [dict get $after $corner $side wns]
+    set now_tns [dict get $after $corner $side tns]
+    utl::info FLW 893 [format "eco route: %s %s worst %s -> %s ps, total %s -> %s ps" \
+      [dict get {max setup min hold} $side] $corner $wns [eco_route::ps $now_wns] $tns [eco_route::ps $now_tns]]
+    # Rerouting moves every net a little, so a figure that missed before
+    # may move either way and is only reported; one that met may not miss.
+    if {$now_wns < 0 && ($wns eq "inf" || $wns >= 0)} {
+      lappend failures "[dict get {max setup min hold} $side] at $corner missed, met before"
+    } elseif {$now_wns < 0 && $now_wns < $wns - 0.05} {
+      utl::warn FLW 897 "eco route: [dict get {max setup min hold} $side] at $corner missed before and is worse"
+    }
+  }
+}
+
+if {[llength $failures]} {
+  utl::error FLW 894 "eco route: check failed: [join $failures {; }]"
+}
+utl::info FLW 894 "eco route: check passed, $output.odb"

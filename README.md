@@ -29,33 +29,35 @@ figures are from `signoff` 1.6d with extracted parasitics.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 937.5 MHz | tile: +17.9 ps setup after leakage recovery, +7.6 ps hold at sign-off (PASS); top: -7.3 ps setup on one clock-gate enable, hold -18.9 ps at FF on 59 endpoints at `u_tile_7`'s pins | `runs/tile-09-leakage.rst`, `runs/top-07-route.rst` |
+| Core clock, SS 0.63 V 100 C | 937.5 MHz | tile: +17.9 ps setup after leakage recovery, +7.6 ps hold at sign-off (PASS); top: -19.1 ps setup on two clock-gate enables, hold -19.9 ps at FF on one scan-shift endpoint | `runs/tile-09-leakage.rst`, `runs/top-08-route.rst` |
 | Sustained issue | 1 bundle per cycle | 1000 bundles per 1000 cycles | `lundy_alu_tb` workload run, `signoff` goals |
 | FMA latency, issue to register write | at most 11 cycles | 9 | `lundy_alu_tb` latency run |
 | Transcendental latency | at most 16 cycles | 11 | `lundy_alu_tb` latency run |
 | Tile size | about 24,000 cells | 30,046 cells at synthesis, `NUM_REGS` = 12 | `runs/tile-08-port-hold.rst` |
-| Top's own size | about 14,000 cells | 15,365 cells at synthesis; 28,689 after the clock tree and repair, 5,717 of them hold buffers | `runs/top-07-route.rst` |
+| Top's own size | about 14,000 cells | 15,365 cells at synthesis; 27,120 after the clock tree and repair, 423 of them hold buffers | `runs/top-08-route.rst` |
 | Outline | 6:1 | 996.300 x 166.050 um, ratio 6.0000 | `runs/top-07-route.rst` |
 | Tile utilization, routed | 52% (50 to 54%) | 52.9% | `runs/tile-08-port-hold.rst` |
 | Channels | at most 10 um | 4.050 um | `runs/top-07-route.rst` |
 | Scan chains | at most 800 flops | tile 549 to 551; top 620 to 624 on seven `clk` chains and 167 on `hclk` | `runs/tile-08-port-hold.rst`, `runs/top-07-route.rst` |
 | Tile clock tree | below 180 ps at SS, skew below 30 ps | SS view 133.9 to 179.4 ps, registers' skew 24.9 ps | `runs/tile-08-port-hold.rst` |
-| Port-register skew | 53.3 ps | tile 8.2 ps; top 173.0 ps at SS on three chain-end registers, every other port register within 53.3 ps | `runs/tile-08-port-hold.rst`, `runs/top-07-route.rst` |
+| Port-register skew | 53.3 ps | tile 8.2 ps; top within 53.3 ps at SS, TT and FF (sign-off item passes) | `runs/tile-08-port-hold.rst`, `runs/top-08-route.rst` |
 | Transcendental accuracy | 1 ulp (SIN, COS: or 2^-12) | worst 0.6327 ulp where above 2^-12 | `runs/xcu_accuracy.txt` |
-| Vt mix | SLVT at most 35%, RVT at least 30% | recovered tile 5.7% SLVT, 81.9% RVT; routed top 19.5% SLVT, 43.5% RVT | `runs/tile-09-leakage.rst`, `runs/top-07-route.rst` |
-| Leakage at TT | recovered, reported per level | tile 118.07 uW before and 59.20 uW after recovery | `runs/tile-09-leakage.rst`, `doc/vt_report.rst` |
+| Vt mix | SLVT at most 35%, RVT at least 30% | recovered tile 5.7% SLVT, 81.9% RVT; routed top 19.9% SLVT, 43.4% RVT (17.2% and 47.5% after a recovery trial on a copy) | `runs/tile-09-leakage.rst`, `runs/top-08-route.rst` |
+| Leakage at TT | recovered, reported per level | tile 118.07 uW before and 59.20 uW after recovery; top's own cells 120.01 uW, 113.27 uW on the trial copy | `runs/tile-09-leakage.rst`, `runs/top-08-route.rst`, `doc/vt_report.rst` |
 | Static IR drop | 2% per rail (tile 0.6%, top 1.4%) | tile 0.353% (VDD), 0.229% (VSS); top 1.240%, 1.221%; sum 1.593% and 1.450% | `runs/tile-08-port-hold.rst`, `runs/top-07-route.rst` |
 | Die area goal | at most 166,000 um2 | 165,435.6 um2 | `runs/top-07-route.rst` |
 | Flat timing | the same targets | setup -27.0 ps at SS on 3 top port paths; hold at FF +7.5 ps inside 15 tiles, -26.3 ps inside `u_tile_7` (133 endpoints), -7.3 ps at the top's registers | `runs/flat-03-top-07.rst` |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 checks, recovered database); top: SIGNOFF OPEN, 26 checks pass, slack, clocks and electrical open | `runs/tile-09-leakage.rst`, `runs/top-07-route.rst` |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 checks, recovered database); top: slack, clocks and electrical OPEN on their pending rows, every other finished check passes | `runs/tile-09-leakage.rst`, `runs/top-08-route.rst` |
 
 ## Status
 
-The tile's figures are from the flow of commit `3f4a2b5`
-(`runs/tile-08-port-hold.rst`), the top's from the fourth pass, flow of
-commit `e9e608b` with the ECO setup target of the commit that records it
-(`runs/top-07-route.rst`); this README is at the commit that records them.
-The design is not signed off: the tile passes, the top does not.
+The machine was replaced before this session and the build folder was
+lost, so both levels were rebuilt from the committed files. The tile's
+figures are from the flow of commit `582d183` (`runs/tile-09-leakage.rst`),
+the top's from its fifth pass, rebuilt from synthesis with the flow of
+`324c255` (`runs/top-08-route.rst`); this README is at the commit that
+records them. The design is not signed off: the tile passes, the top does
+not.
 
 Closed: the specification and review table (case D1 fixed in the RTL by a
 sequence bit on the AHB crossing, with a directed test), the reference
@@ -64,44 +66,40 @@ line and branch coverage, the mutant bars met at both levels; three
 survivors proved equivalent by formal miters, `tests/formal`, and the
 fourth, a high counter bit, reached by a unit bench of the counters,
 `make check-counters`), constraints for both modes at both levels, the tile
-signed off (SIGNOFF PASS) with its views, the top routed to GDS with no
-router violation, DRC and LVS clean at both levels as far as the kit's
-decks go, the IR sum across the levels, the project's scan, reset, Vt, IR,
-floorplan (now on the routed databases too) and flat-timing scripts with
-their failing cases, and `make signoff`, which rebuilds every level and
-runs sign-off and those scripts.
+signed off (SIGNOFF PASS) after leakage recovery, with views that the
+recovery leaves unchanged, the top routed to GDS with no router violation
+and its port-register skew within 53.3 ps at every corner, LVS clean at
+both levels as far as the kit allows, the IR sum across the levels, the
+project's scan, reset, Vt, IR, floorplan and flat-timing scripts with their
+failing cases, `make handoff` with its read-back check (run on the tile so
+far), and `make signoff`, which rebuilds every level and runs sign-off and
+those scripts.
 
 Open at the top, each with its row in `signoff/pending`:
 
-- setup at SS on one clock-gate enable (`ld_valid` to the lane 15 load
-  gate, -7.3 ps): the post-route ECO's own extraction read it at +1.2 ps;
-- hold at FF on 59 endpoints (worst -18.9 ps), all at the pins of
-  `u_tile_7`, whose clock pin arrives late on the routed tree: the tree is
-  now balanced a second time on global routes with wire values fitted to
-  the routed top (`runs/top-06-wire-fit.rst`), and the post-route ECO
-  swaps threshold voltages only, since three attempts at an ECO route for
-  delay cells did not route clean;
-- port-register skew: three chain-end registers that drive `scan_out` sit
-  173 ps after the mean arrival at SS; every other port register is within
-  53.3 ps after the post-route clock ECO (944 were over in the third pass);
-- clock slew at TT (92 pins, 125 ps) behind the boundary balance's `BUFx4`
-  leaf delay buffers, changed to `BUFx12f` for the next pass;
-- slew at SS on 19 pins of long nets that placement buffers repair
-  (crossing read data, broadcast trunks to group 3), where a planned
-  repeater chain along the north strip is still to be written.
+- setup at SS on two clock-gate enables (`ld_valid` to the lane 15
+  load-return gate, -19.1 ps): the post-route ECO swaps threshold voltages
+  only and ran out of cells on the path;
+- hold at FF on one scan-shift endpoint (-19.9 ps, `u_issue/credit[3]` to
+  `u_const_store/g_entry[1].value[12]`); the 59 endpoints at `u_tile_7`'s
+  pins of the fourth pass are gone. Delay cells after routing need an ECO
+  route, and four attempts have not routed clean (the fourth,
+  `flow/eco_route.tcl`, is a trial outside the flow);
+- clock slew at TT (62 pins, 136.5 ps) on routed leaf wires behind the
+  boundary balance's delay chains;
+- slew at SS on 38 pins of long nets across the north strip that placement
+  buffers repair, where a planned repeater chain is still to be written;
+- the top's leakage recovery, tried on a copy only (TT leakage 120.01 to
+  113.27 uW), where the hold floor stopped most batches.
 
-Flat timing of the final netlists (`runs/flat-03-top-07.rst`, `make
-check-flat`, FAIL): inside 15 of the 16 tiles hold at FF is +7.5 ps flat,
-as in the tile alone, since the tile's port delays now allow for a top
-register clocked up to 53.3 ps either way; inside `u_tile_7`, whose
-registers are clocked 68 ps after the top's mean at FF, it is -26.3 ps
-(133 endpoints). Setup at SS is -27.0 ps on three of the top's port paths,
-whose budgets count from a mean that includes the tiles' registers there.
+Flat timing was last run on the fourth pass (`runs/flat-03-top-07.rst`,
+FAIL: hold at FF -26.3 ps inside `u_tile_7`, setup at SS -27.0 ps on three
+top port paths) and has not been run on this pass or on the recovered
+tile.
 
-Not run this session: `make signoff` from a clean checkout (both levels
-were built stage by stage in the same build folder, with the stamps that
-`make` keeps), and the top pass with the fixes listed in
-`runs/top-07-route.rst`.
+Not run this session: `make check-flat`, the project's checks on the
+fifth pass's routed top, `make handoff` on the top, `make signoff` from a
+clean checkout in one run, and the release.
 
 ## Building
 
