@@ -171,10 +171,10 @@ worst hold slack at that stage, area is the placed cell area without fill.
    * - ``top-08-route``
      - ``324c255``
      - fifth pass, rebuilt from synthesis: late leaves re-parented, tile chains at the clock pin
-     - routed, GDS, sign-off run (slack, clocks, electrical OPEN; DRC not finished)
+     - routed, GDS, sign-off run (FAIL on record; slack, clocks, electrical OPEN)
      - -19.1 ps
      - -19.1 ps
      - -12.9 ps (SS), -19.9 ps (FF)
      - 0
-     - not finished
-     - 27,120 standard cells after global route
+     - 0
+     - 3,864 um2 of own cells, 468.5 mm of wire

@@ -47,7 +47,7 @@ figures are from `signoff` 1.6d with extracted parasitics.
 | Static IR drop | 2% per rail (tile 0.6%, top 1.4%) | tile 0.353% (VDD), 0.229% (VSS); top 1.240%, 1.221%; sum 1.593% and 1.450% | `runs/tile-08-port-hold.rst`, `runs/top-07-route.rst` |
 | Die area goal | at most 166,000 um2 | 165,435.6 um2 | `runs/top-07-route.rst` |
 | Flat timing | the same targets | setup -27.0 ps at SS on 3 top port paths; hold at FF +7.5 ps inside 15 tiles, -26.3 ps inside `u_tile_7` (133 endpoints), -7.3 ps at the top's registers | `runs/flat-03-top-07.rst` |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 checks, recovered database); top: slack, clocks and electrical OPEN on their pending rows, every other finished check passes | `runs/tile-09-leakage.rst`, `runs/top-08-route.rst` |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 checks, recovered database); top: SIGNOFF FAIL only on `record` (power 121.63 mW against the fourth pass's recorded 125.14 mW, not re-recorded yet), slack, clocks and electrical OPEN on their pending rows, DRC and every other check passes | `runs/tile-09-leakage.rst`, `runs/top-08-route.rst` |
 
 ## Status
 
