@@ -1,8 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set step [expr {[env_var_exists_and_non_empty ECO_ROUTE_STEP] ? $::env(ECO_ROUTE_STEP) : "repair"}]
-if {$step ni {repair check}} {
-  utl::error FLW 873 "eco route: ECO_ROUTE_STEP is $step, not repair or check"
+# "session" repairs the design that the calling session holds, right after
+# its detailed route, so that the router keeps its own state
+if {$step ni {repair session check}} {
+  utl::error FLW 873 "eco route: ECO_ROUTE_STEP is $step, not repair, session or check"
 }
 set sdc [expr {[env_var_exists_and_non_empty ECO_ROUTE_SDC] ? $::env(ECO_ROUTE_SDC) : "5_1_grt.sdc"}]
 set input [file rootname $::env(ECO_ROUTE_INPUT)]
@@ -105,6 +107,15 @@ proc endpoints {corner side margin} {
     dict set ends $pin [list [sta::time_sta_ui [$end slack]] $drivers]
   }
   return $ends
+}
+
+proc pin_of {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    utl::error FLW 901 "eco route: no single pin $name"
+  }
+  return $pin
 }
 
 proc estimate {pins} {
@@ -263,9 +274,11 @@ proc eco_time {label start} {
   eco_record [list time $label $seconds]
 }
 
-if {$step eq "repair"} {
+if {$step in {repair session}} {
   set start [clock seconds]
-  load_design $input.odb $sdc
+  if {$step eq "repair"} {
+    load_design $input.odb $sdc
+  }
   set_propagated_clock [all_clocks]
   # Extracting here would drop the router's patch wires from the database
   # that this session writes (runs/top-05-route.rst), so the parasitics come
@@ -302,6 +315,108 @@ if {$step eq "repair"} {
   remove_fillers
   global_route -start_incremental
 
+  # clock leaves: split among buffers of the driver's master
+  # A leaf at the end of the balance's delay chains can span 100 um, and
+  # its far sinks then see twice the clock slew limit once routed
+  # (runs/top-08-route.rst). A leaf with a sink over ECO_ROUTE_CLOCK_SLEW
+  # ps gets one buffer for each ECO_ROUTE_CLOCK_SPAN um of its long side,
+  # each driving the sinks of its stretch, and a split that leaves any
+  # figure worse is undone.
+  set clock_span [expr {[env_var_exists_and_non_empty ECO_ROUTE_CLOCK_SPAN] ? $::env(ECO_ROUTE_CLOCK_SPAN) : 0}]
+  set clock_slew [expr {[env_var_exists_and_non_empty ECO_ROUTE_CLOCK_SLEW] ? $::env(ECO_ROUTE_CLOCK_SLEW) : 0}]
+  set current $initial
+  set clock_buffers {}
+  set clock_count 0
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  if {$clock_span > 0} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+        continue
+      }
+      set driver ""
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set driver ""
+          break
+        }
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+          lappend sinks $iterm
+        }
+      }
+      if {$driver eq "" || [llength $sinks] < 4} {
+        continue
+      }
+      set worst 0.0
+      foreach iterm $sinks {
+        set pin [eco_route::pin_of $iterm]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst > $clock_slew} {
+        lappend leaves [list $net $driver $sinks $worst]
+      }
+    }
+  }
+  if {$clock_span > 0} {
+    utl::info FLW 900 "eco route: [llength $leaves] clock leaves with a sink over $clock_slew ps"
+  }
+  foreach leaf $leaves {
+    lassign $leaf net driver sinks worst
+    set points {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set parts [expr {int(ceil(max($width, $height) / $clock_span))}]
+    if {$parts < 2} {
+      continue
+    }
+    set points [lsort -real -index $axis $points]
+    set master [[[$driver getInst] getMaster] getName]
+    set records {}
+    set size [expr {int(ceil(double([llength $points]) / $parts))}]
+    for {set first 0} {$first < [llength $points]} {incr first $size} {
+      set group [lrange $points $first [expr {$first + $size - 1}]]
+      set pins [lmap point $group {eco_route::pin_of [lindex $point 0]}]
+      set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
+      incr clock_count
+      set cell [insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] \
+                  -buffer_name eco_clock_$clock_count -net_name eco_clock_net_$clock_count]
+      set cell [sta::sta_to_db_inst $cell]
+      set new_net [[[lindex $group 0 0] getNet] getName]
+      [$block findNet $new_net] setSigType CLOCK
+      lappend records [list $cell [$block findNet $new_net] [lmap point $group {lindex $point 0}]]
+      eco_route::estimate [concat [lindex $pins 0] [get_pins [$cell getName]/A]]
+    }
+    set timing [eco_route::measure]
+    set found [eco_route::worse $current $timing]
+    # The timer keeps clock paths through cells that odb alone removes and
+    # then crashes, so the resizer takes the buffers out again.
+    if {[llength $found]} {
+      remove_buffers {*}[lmap record $records {[lindex $record 0] getName}]
+      eco_route::estimate [list [eco_route::pin_of $driver]]
+      set current [eco_route::measure]
+      utl::info FLW 900 "eco route: clock leaf [$net getName] ([format %.1f $worst] ps) not split: [join $found {, }]"
+      continue
+    }
+    set current $timing
+    foreach record $records {
+      lappend clock_buffers [lindex $record 0]
+      eco_record [list added [[lindex $record 0] getName] $master [$net getName]]
+    }
+    utl::info FLW 900 "eco route: clock leaf [$net getName] ([format %.1f $worst] ps, [llength $sinks] sinks over [format %.0f [expr {max($width, $height)}]] um) split among [llength $records] $master"
+  }
+
   # hold: delay cells
   # Each endpoint tries every delay cell and keeps the smallest that reaches
   # the margin, or else the largest that helps; a cell that leaves any
@@ -324,7 +439,6 @@ if {$step eq "repair"} {
   set setup_aim [expr {$setup_margin + $guard}]
   set eco_route::inserted 0
   set added {}
-  set current $initial
   set rounds [expr {[env_var_exists_and_non_empty ECO_ROUTE_ROUNDS] ? $::env(ECO_ROUTE_ROUNDS) : 4}]
   set waiting [dict keys $hold_ends]
   for {set round 1} {$round <= $rounds && [llength $waiting]} {incr round} {
@@ -425,6 +539,72 @@ if {$step eq "repair"} {
       utl::info FLW 883 "eco route: setup $pin [eco_route::ps $before] -> [eco_route::ps $best_slack] ps, [$inst getName] $master -> $move"
     }
   }
+  # slew: larger drivers on the signal nets over their limit
+  # Clock nets are left to the tree. A move is kept only if the count of
+  # slew violations falls and no timing figure gets worse.
+  set slew_drivers {}
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  foreach line [split $report \n] {
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> name]} {
+      utl::error FLW 898 "eco route: slew report line not understood: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set slew_drivers [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  utl::info FLW 899 "eco route: [sta::max_slew_violation_count] slew violations, [dict size $slew_drivers] drivers to try"
+  foreach name [dict keys $slew_drivers] {
+    for {set round 1} {$round <= $rounds} {incr round} {
+      set inst [[ord::get_db_block] findInst $name]
+      if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [$inst isFixed]} {
+        break
+      }
+      set cell [get_cells $name]
+      set master [[$inst getMaster] getName]
+      set before [sta::max_slew_violation_count]
+      set best ""
+      set best_count $before
+      foreach move [eco_route::faster $master] {
+        if {[eco_route::same_footprint $master $move]} {
+          continue
+        }
+        replace_cell $cell $move
+        set timing [eco_route::measure]
+        set found [eco_route::worse $current $timing]
+        replace_cell $cell $master
+        if {![llength $found] && [dict get $timing slew] < $best_count} {
+          set best $move
+          set best_count [dict get $timing slew]
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      replace_cell $cell $best
+      set current [eco_route::measure]
+      if {![dict exists $original_masters $name]} {
+        dict set original_masters $name $master
+      }
+      utl::info FLW 899 "eco route: slew $name $master -> $best, violations $before -> $best_count"
+    }
+  }
+  eco_record [list slew [sta::max_slew_violation_count]]
+
   dict for {name master} $original_masters {
     set inst [[ord::get_db_block] findInst $name]
     if {![eco_route::same_footprint $master [[$inst getMaster] getName]]} {
@@ -437,7 +617,7 @@ if {$step eq "repair"} {
 
   # legalize the new and resized cells alone
   set start [clock seconds]
-  set changed [concat $added $resized]
+  set changed [concat $clock_buffers $added $resized]
   set moving {}
   foreach inst $changed {
     dict set moving [$inst getName] 1
@@ -525,8 +705,12 @@ if {$step eq "repair"} {
   # finds corner-spacing markers on M2 and M3 (gcd and the held-wiring trial
   # of runs/top-07-route.rst). The nets of each marker that the input did not
   # have lose their wires and are routed again in this session.
-  set baseline [eco_route::markers $::env(REPORTS_DIR)/${input}_markers.rpt]
-  for {set pass 1} {$violations == 0} {incr pass} {
+  # In the routing session the router's own count is the check, as for the
+  # route itself: its checker would read the guides again in that session.
+  if {$step eq "repair"} {
+    set baseline [eco_route::markers $::env(REPORTS_DIR)/${input}_markers.rpt]
+  }
+  for {set pass 1} {$step eq "repair" && $violations == 0} {incr pass} {
     set file $::env(REPORTS_DIR)/${output}_pass${pass}_markers.rpt
     drt::check_drc -output_file $file
     set new_markers [eco_route::fresh $baseline [eco_route::markers $file]]
@@ -557,10 +741,14 @@ if {$step eq "repair"} {
   utl::info FLW 888 "eco route: $violations router violations after the ECO route"
   eco_time detailed_route $start
 
-  set start [clock seconds]
   if {![design_is_routed]} {
     utl::error FLW 888 "eco route: unrouted nets are left"
   }
+  if {$step eq "session"} {
+    close $summary
+    return
+  }
+  set start [clock seconds]
   write_db $::env(RESULTS_DIR)/$output.odb
   eco_time write $start
   close $summary
@@ -583,7 +771,7 @@ set violations ""
 foreach line [split [string trimright [read $stream] \n] \n] {
   set fields [expr {[string is list $line] ? [llength $line] : 0}]
   switch -- [lindex $line 0]/$fields {
-    time/3 - added/4 - resized/4 {}
+    time/3 - added/4 - resized/4 - slew/2 {}
     before/5 {
       dict set before [lindex $line 1] [lindex $line 2] [lrange $line 3 4]
     }

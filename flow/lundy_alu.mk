@@ -164,7 +164,7 @@ alu_layout_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(alu_layout_dont_use)'
 
 # detailed routing alone runs on more cores
-alu_route_cores = 8
+alu_route_cores = 12
 alu_route_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(alu_flow)/layout.mk \
 	WORK_HOME=$(alu_work) \
@@ -191,20 +191,36 @@ alu_grt_inputs = $(alu_flow)/route.mk \
 alu_final_inputs = $(alu_flow)/final.mk \
 	$(alu_flow)/final_rc.tcl \
 	$(alu_flow)/final_report.tcl \
-	$(alu_tile_routed)/lundy_tile.gds
+	$(alu_tile_routed)/lundy_tile.gds \
+	$(alu_tile_routed)/lundy_tile_tt.lib \
+	$(addprefix $(alu_root)/,$(leakage_inputs)) \
+	$(alu_root)/constraints/lundy_alu_func.sdc \
+	$(alu_root)/constraints/lundy_alu_shift.sdc
 
 $(eval $(call alu_stage_hash,cts,$(alu_cts_inputs),place,$(alu_layout_dont_use)))
 $(eval $(call alu_stage_hash,grt,$(alu_grt_inputs),cts))
-$(eval $(call alu_stage_hash,route,$(alu_flow)/route.mk,grt,$(alu_route_cores)))
 # Port-register groups more than 20 ps early get slower clock cells, as long
 # as their clock pins stay under 70 ps of slew at SS (the limit is 60 ps at
 # TT).
 alu_eco_clock_tolerance = 20
 alu_eco_clock_slew = 70
+alu_eco_settings = ALU_ECO_CLOCK_TOLERANCE=$(alu_eco_clock_tolerance) ALU_ECO_CLOCK_SLEW=$(alu_eco_clock_slew)
 alu_eco_inputs = $(alu_flow)/eco_extract.tcl $(alu_flow)/eco_clock.tcl $(alu_flow)/cts_boundary.tcl \
 	$(alu_flow)/eco.tcl $(alu_flow)/eco_apply.tcl
-$(eval $(call alu_stage_hash,eco,$(alu_eco_inputs),route,$(alu_eco_clock_tolerance) $(alu_eco_clock_slew)))
-$(eval $(call alu_stage_hash,final,$(alu_final_inputs),eco))
+
+# The route stage ends with the ECO in the router's session
+# (route_eco.tcl). Hold is repaired there to 3 ps at FF, the sign-off hold
+# of the fifth pass having read within 0.1 ps of this extraction. Clock
+# leaves with a sink over 50 ps of slew get a buffer for every 30 um: the
+# five leaves over the limit of 60 ps in the fifth pass spanned 62 to 115 um,
+# and their slews read the same at SS and TT.
+alu_route_eco_settings = POST_DETAIL_ROUTE_TCL=$(alu_flow)/route_eco.tcl $(alu_eco_settings) \
+	ECO_ROUTE_HOLD_MARGIN=3 ECO_ROUTE_SETUP_MARGIN=0 ECO_ROUTE_CLOCK_SPAN=30 ECO_ROUTE_CLOCK_SLEW=50
+alu_route_inputs = $(alu_flow)/route.mk $(alu_flow)/route_eco.tcl $(alu_root)/flow/eco_route.tcl $(alu_eco_inputs)
+$(eval $(call alu_stage_hash,route,$(alu_route_inputs),grt,$(alu_route_cores) $(alu_route_eco_settings)))
+$(eval $(call alu_stage_hash,eco,$(alu_eco_inputs),route,$(alu_eco_settings)))
+alu_leakage_checks = LEAKAGE_RVT_CHECKS=36 LEAKAGE_LVT_CHECKS=14
+$(eval $(call alu_stage_hash,final,$(alu_final_inputs),eco,$(alu_leakage_checks)))
 
 top-cts: $(alu_stamps)/cts.done
 top-grt: $(alu_stamps)/grt.done
@@ -221,7 +237,7 @@ $(alu_stamps)/grt.done: $(alu_stamps)/grt.hash $(alu_stamps)/cts.done
 	touch $@
 
 $(alu_stamps)/route.done: $(alu_stamps)/route.hash $(alu_stamps)/grt.done
-	$(alu_route_orfs) do-5_2_route
+	$(alu_route_orfs) do-5_2_route $(alu_route_eco_settings)
 	cp $(alu_results)/5_2_route.odb $(alu_results)/5_2_route_drt.odb
 	touch $@
 
@@ -232,15 +248,29 @@ $(alu_stamps)/route.done: $(alu_stamps)/route.hash $(alu_stamps)/grt.done
 $(alu_stamps)/eco.done: $(alu_stamps)/eco.hash $(alu_stamps)/route.done
 	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_flow)/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract \
 		ECO_DB=5_2_route_drt.odb ECO_SPEF=5_2_route_drt.spef
-	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_flow)/eco_clock.tcl RUN_LOG_NAME_STEM=5_2_eco_clock \
-		ALU_ECO_CLOCK_TOLERANCE=$(alu_eco_clock_tolerance) ALU_ECO_CLOCK_SLEW=$(alu_eco_clock_slew)
+	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_flow)/eco_clock.tcl RUN_LOG_NAME_STEM=5_2_eco_clock $(alu_eco_settings)
 	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_flow)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_flow)/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply
 	touch $@
 
+# leakage recovery on the filled database, as at the tile but with every
+# cell free to move
 $(alu_stamps)/final.done: $(alu_stamps)/final.hash $(alu_stamps)/eco.done
 	$(alu_layout_orfs) do-5_3_fillcell do-5_route do-5_route.sdc
-	$(alu_layout_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(alu_layout_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	cp $(alu_results)/6_1_fill.odb $(alu_results)/6_1_fill_unrecovered.odb
+	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_root)/flow/leakage_extract.tcl RUN_LOG_NAME_STEM=6_1_leakage_extract
+	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_root)/flow/leakage.tcl RUN_LOG_NAME_STEM=6_1_leakage $(alu_leakage_checks)
+	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_root)/flow/leakage_apply.tcl RUN_LOG_NAME_STEM=6_1_leakage_apply
+	$(foreach mode,func shift,$(alu_layout_orfs) run RUN_SCRIPT=$(alu_root)/flow/leakage_check.tcl \
+		RUN_LOG_NAME_STEM=6_1_leakage_check_$(mode) LEAKAGE_CHECK_MODE=$(mode) \
+		LEAKAGE_CHECK_SDC=$(alu_root)/constraints/lundy_alu_$(mode).sdc CORNERS='slow typical fast' \
+		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ALU_TILE_VIEWS_DIR)/lundy_tile_tt.lib' &&) true
+	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_root)/tools/vt_mix.tcl RUN_LOG_NAME_STEM=6_1_vt_mix_unrecovered \
+		VT_ODB=$(alu_results)/6_1_fill_unrecovered.odb VT_WORK=$(alu_work)/objects/vt VT_MAX_SLVT_PCT=100 VT_MIN_RVT_PCT=0
+	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_root)/tools/vt_mix.tcl RUN_LOG_NAME_STEM=6_1_vt_mix_recovered \
+		VT_ODB=$(alu_results)/6_1_fill.odb VT_WORK=$(alu_work)/objects/vt
+	$(alu_layout_orfs) do-6_report
 	$(alu_layout_orfs) do-gds
 	touch $@
 
