@@ -53,13 +53,12 @@ First review
        hold padding.
      - Every top ``clk`` flop is clocked at one latency, equal to the
        arrival at the flops inside the tiles.
-     - The top's full sign-off run (clocks check) on the routed fourth
-       pass: 2,193 of the 2,196 port registers lie within 53.3 ps of the
-       mean at SS, TT and FF after the clock was balanced a second time on
-       fitted global routes and slowed for early groups after routing (944
-       were over in the third pass). Three chain-end registers that drive
-       ``scan_out`` sit 173 ps late on a leaf of the tree builder's own
-       (``runs/top-07-route.rst``). Open.
+     - The top's full sign-off run (clocks check) on the routed fifth
+       pass: all 2,196 port registers lie within 53.3 ps of the mean at SS,
+       TT and FF, the worst 42.9 ps at SS, after the late leaves were
+       re-parented and the tile chains moved to the clock pin
+       (``runs/top-08-route.rst``). In the fourth pass three chain-end
+       registers sat 173 ps late (``runs/top-07-route.rst``). Met.
    * - R4
      - medium
      - A window of plus or minus 30 ps at the top-to-tile boundary gave
