@@ -33,13 +33,22 @@ def read_run(name, database, report, problems):
         return None
     try:
         with open(report) as file:
-            verdict = json.load(file)["verdict"]
-    except (ValueError, KeyError, TypeError) as error:
-        problems.append(f"run {name}: no verdict in {report} ({error!r})")
+            signoff = json.load(file)
+        verdict = signoff["verdict"]
+        inputs = signoff["inputs"].values()
+    except (ValueError, KeyError, TypeError, AttributeError) as error:
+        problems.append(f"run {name}: no verdict or inputs in {report} ({error!r})")
+        return None
+
+    # The report must list the database among its inputs, so that an earlier
+    # pass's verdict is never recorded for a database written since.
+    digest = sha256(database)
+    if digest not in inputs:
+        problems.append(f"run {name}: {report} does not cover {database}")
         return None
     return {
         "database": database,
-        "database_sha256": sha256(database),
+        "database_sha256": digest,
         "database_modified": modified(database),
         "signoff_report": report,
         "signoff_verdict": verdict,
