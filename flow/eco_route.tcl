@@ -58,7 +58,7 @@ proc measure {} {
 
 # A worst slack may fall as far as its goal, a total may not fall at all,
 # and the electrical counts may not rise.
-proc worse {before after} {
+proc worse {before after {skip {}}} {
   set found {}
   foreach corner $::env(CORNERS) {
     foreach side {max min} {
@@ -77,7 +77,7 @@ proc worse {before after} {
       lappend found $quantity
     }
   }
-  return $found
+  return [lmap label $found {expr {$label in $skip ? [continue] : $label}}]
 }
 
 proc slack {pin corner side} {
@@ -300,15 +300,6 @@ if {$step in {repair session}} {
       eco_record [list before $corner $side [eco_route::ps [dict get $figures wns]] [eco_route::ps [dict get $figures tns]]]
     }
   }
-  set hold_ends [eco_route::endpoints $hold_corner min $hold_margin]
-  set setup_ends [eco_route::endpoints $setup_corner max $setup_margin]
-  utl::info FLW 876 "eco route: [dict size $hold_ends] hold endpoints under $hold_margin ps at $hold_corner, [dict size $setup_ends] setup endpoints under $setup_margin ps at $setup_corner"
-  dict for {pin entry} $hold_ends {
-    eco_record [list target hold $pin $hold_corner $hold_margin [eco_route::ps [lindex $entry 0]]]
-  }
-  dict for {pin entry} $setup_ends {
-    eco_record [list target setup $pin $setup_corner $setup_margin [eco_route::ps [lindex $entry 0]]]
-  }
 
   # The incremental global route watches every edit from here on, trials
   # that are undone included.
@@ -320,8 +311,9 @@ if {$step in {repair session}} {
   # its far sinks then see twice the clock slew limit once routed
   # (runs/top-08-route.rst). A leaf with a sink over ECO_ROUTE_CLOCK_SLEW
   # ps gets one buffer for each ECO_ROUTE_CLOCK_SPAN um of its long side,
-  # each driving the sinks of its stretch, and a split that leaves any
-  # figure worse is undone.
+  # each driving the sinks of its stretch, and a split that leaves setup,
+  # slew or capacitance worse, or a hold worst slack under its floor, is
+  # undone.
   set clock_span [expr {[env_var_exists_and_non_empty ECO_ROUTE_CLOCK_SPAN] ? $::env(ECO_ROUTE_CLOCK_SPAN) : 0}]
   set clock_slew [expr {[env_var_exists_and_non_empty ECO_ROUTE_CLOCK_SLEW] ? $::env(ECO_ROUTE_CLOCK_SLEW) : 0}]
   set current $initial
@@ -398,8 +390,10 @@ if {$step in {repair session}} {
       lappend records [list $cell [$block findNet $new_net] [lmap point $group {lindex $point 0}]]
       eco_route::estimate [concat [lindex $pins 0] [get_pins [$cell getName]/A]]
     }
+    # Hold totals may fall here, since the hold targets are read after the
+    # splits and repaired with delay cells.
     set timing [eco_route::measure]
-    set found [eco_route::worse $current $timing]
+    set found [eco_route::worse $current $timing [lmap corner $::env(CORNERS) {string cat "hold $corner total"}]]
     # The timer keeps clock paths through cells that odb alone removes and
     # then crashes, so the resizer takes the buffers out again.
     if {[llength $found]} {
@@ -415,6 +409,17 @@ if {$step in {repair session}} {
       eco_record [list added [[lindex $record 0] getName] $master [$net getName]]
     }
     utl::info FLW 900 "eco route: clock leaf [$net getName] ([format %.1f $worst] ps, [llength $sinks] sinks over [format %.0f [expr {max($width, $height)}]] um) split among [llength $records] $master"
+  }
+
+  # targets, on the clock as the splits leave it
+  set hold_ends [eco_route::endpoints $hold_corner min $hold_margin]
+  set setup_ends [eco_route::endpoints $setup_corner max $setup_margin]
+  utl::info FLW 876 "eco route: [dict size $hold_ends] hold endpoints under $hold_margin ps at $hold_corner, [dict size $setup_ends] setup endpoints under $setup_margin ps at $setup_corner"
+  dict for {pin entry} $hold_ends {
+    eco_record [list target hold $pin $hold_corner $hold_margin [eco_route::ps [lindex $entry 0]]]
+  }
+  dict for {pin entry} $setup_ends {
+    eco_record [list target setup $pin $setup_corner $setup_margin [eco_route::ps [lindex $entry 0]]]
   }
 
   # hold: delay cells
@@ -496,7 +501,11 @@ if {$step in {repair session}} {
       set best ""
       set best_slack $before
       foreach driver [lindex $entry 1] {
-        set cell [get_cells -of_objects [get_pins $driver]]
+        set pin [get_pins -quiet $driver]
+        if {![llength $pin]} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
         set inst [sta::sta_to_db_inst $cell]
         if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [$inst isFixed]} {
           continue

@@ -164,7 +164,7 @@ alu_layout_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(alu_layout_dont_use)'
 
 # detailed routing alone runs on more cores
-alu_route_cores = 12
+alu_route_cores = 14
 alu_route_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(alu_flow)/layout.mk \
 	WORK_HOME=$(alu_work) \
