@@ -8,52 +8,89 @@ power it, time its ports and drive its resets and scan. The bundle encoding
 and the execution rules are in :doc:`spec`, and the ports and registers in
 :doc:`interface`.
 
-The macro is not signed off. The tile passes sign-off
-(``runs/tile-08-port-hold.rst``). The top's figures are from its fourth
-pass (``runs/top-07-route.rst``), which ended SIGNOFF OPEN, and the top is
-being run again with a changed clock tree. The outline, the pin map and the
-power pins come from floorplan scripts that the fifth pass does not change
-(``flow/lundy_alu/geometry.tcl``, ``pins.tcl`` and ``pdn.tcl``), so they are
-expected to stand. Every timing, clock, Vt and IR figure of the top below is
-a fourth-pass figure and will change.
+The macro is not signed off. The tile passes sign-off after its leakage
+recovery (``runs/tile-09-leakage.rst``). The top's figures are from its
+fifth pass (``runs/top-08-route.rst``), which ended SIGNOFF FAIL on the
+record check, with slack, clocks and electrical rules open. A sixth pass is
+being run with an ECO in the router's session and leakage recovery in the
+final stage, and it has no figures yet. Every timing, clock, IR, Vt and
+leakage figure of the top below is a fifth-pass figure and will be replaced
+with the sixth pass's once that pass is signed off. The outline, the pin
+map, the power pins and the keep-outs come from floorplan scripts that
+neither pass changes (``flow/lundy_alu/geometry.tcl``, ``pins.tcl`` and
+``pdn.tcl``), so they are expected to stand.
 
 Views
 -----
+
+``make handoff`` writes the views into ``build/handoff``, with a
+``MANIFEST`` that gives every file's SHA-256, its source and run, and each
+level's database and sign-off verdict. The views of the fifth pass exist
+only as a test build, because the hand-off also needs the top's figures in
+``doc/vt_report.rst``, and the fifth pass's top was not recovered in the
+flow.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - State
-   * - GDS
-     - written by the top flow (``6_final.gds``), with the sixteen tiles'
-       layout merged in
-   * - gate netlist
-     - written by the top flow (``6_final.v``)
-   * - SPEF
-     - extracted by sign-off at SS, TT and FF
-   * - SDC
-     - ``constraints/lundy_alu_func.sdc`` and
-       ``constraints/lundy_alu_shift.sdc``
-   * - Liberty
-     - not written (the flow writes timing models for the tile only)
+     - File
+     - Content
    * - abstract LEF
-     - not written (the flow writes an abstract for the tile only)
+     - ``lundy_alu/lundy_alu.lef``
+     - outline, the 2,485 signal pins, ``VDD`` and ``VSS`` as their M9
+       straps, and obstructions on M1 to M9
+   * - Liberty
+     - ``lundy_alu/lundy_alu_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - port arcs at each corner (`Port timing`_), written one corner per
+       session because with several corners loaded every view takes the
+       slow corner's clock-to-output
+   * - SDC
+     - ``lundy_alu/lundy_alu_func.sdc``, ``lundy_alu_shift.sdc``
+     - each mode's constraints as the timer writes them after reading
+       ``constraints/lundy_alu_func.sdc`` or ``_shift.sdc``, so that they
+       source nothing and give every budget as a number
+   * - gate netlist
+     - ``lundy_alu/lundy_alu.v``
+     - the top's netlist followed by the tile's, so that it stands alone
+   * - SPEF
+     - ``lundy_alu/lundy_alu_ss.spef`` and ``lundy_tile_ss.spef``, and the
+       same for TT and FF
+     - sign-off's extraction of the top and of the tile
+   * - GDS
+     - ``lundy_alu/lundy_alu.gds``
+     - the top's layout with the tile's merged in at all sixteen placements
+   * - tile views
+     - ``lundy_tile/``
+     - the tile's LEF, its Liberty at each corner and its GDS
+   * - Vt report
+     - ``doc/vt_report.rst``
+     - the Vt mix and leakage of each level (`Vt mix and leakage`_)
 
-Until the top has a Liberty and an abstract of its own, the GPU top level
-takes the outline, pins and blockages from `Outline`_ to `Keep-outs and
-routing layers`_ and times the ports from `Port timing`_.
+Sign-off extracts one set of parasitics for all three corners (80.86 pF of
+wire capacitance at each), so the three SPEF files of a level are
+identical.
 
-DRC and LVS of the fourth pass are clean as far as the kit's decks go
-(``runs/top-07-route.rst``). LVS traces metal to pins only, because the kit
-has no LVS deck (``runs/top-04-route.rst``).
+``tools/check_views.tcl`` reads the LEF and Liberty back in a fresh session,
+places the macro alone in a die of its own and times its ports. On the fifth
+pass it found LEF and Liberty pins for all 2,485 ports, and its 22,512 arcs
+over the three corners differed by at most 0.0002% (on arcs over 1 ps)
+from the routed database timed the same way with sign-off's parasitics.
+Each hand-off SDC gives the same worst setup and hold slack on the routed
+database as the project's SDC at SS, TT and FF.
+
+DRC and LVS of the fifth pass are clean as far as the kit's decks go
+(``runs/top-08-route.rst``). The DRC deck ran on 340 of the die's 1,700
+windows. LVS traces metal to pins only, because the kit has no LVS deck
+(``runs/top-04-route.rst``).
 
 Outline
 -------
 
 The macro is a 6:1 rectangle derived by ``flow/lundy_alu/geometry.tcl`` from
 the tile's view, the channels, the strips and the edge margin. The figures
-are those of the routed fourth pass (``runs/top-07-route.rst``).
+were read from the fifth pass's hand-off LEF and routed layout, and are the
+same as the fourth pass's.
 
 .. list-table::
    :header-rows: 1
@@ -85,8 +122,8 @@ M4 and M5 track origins to keep the pins on track. Pins on M5 are 0.024 um
 wide and 0.240 um deep, and pins on M4 are 0.240 um deep and 0.024 um wide.
 Adjacent pins are never closer than 0.096 um.
 
-The positions below were read from the routed layout of the fourth pass
-(``runs/top-07-route.rst``). The east edge has no pins.
+The positions below were read from the fifth pass's hand-off LEF and are
+the same as the fourth pass's. The east edge has no pins.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +236,7 @@ tiles' pins. Sign-off feeds each rail along every one of its M9 straps, so
 the figures assume that the GPU top level holds the whole length of every
 strap at the supply. The drop in the GPU top level's own grid, up to the
 straps, is outside the block's 2%. The drop is computed at the workload's
-power at TT (125.1 mW for the macro, ``runs/top-07-route.rst``).
+power at TT (121.6 mW for the macro, ``runs/top-08-route.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -209,17 +246,20 @@ power at TT (125.1 mW for the macro, ``runs/top-07-route.rst``).
      - Top
      - Sum (limit 2%)
    * - VDD
-     - 0.353%
-     - 1.240%
-     - 1.593%
+     - 0.3529%
+     - 1.1889%
+     - 1.5418%
    * - VSS
-     - 0.229%
-     - 1.221%
-     - 1.450%
+     - 0.2289%
+     - 1.1706%
+     - 1.3995%
 
-The tile's figures are from ``runs/tile-08-port-hold.rst``, the top's and
-the sums (``make check-ir``, PASS) from ``runs/top-07-route.rst``. The top's
-figures are not final.
+The tile's figures are from the recovered tile's sign-off report
+(``build/signoff/lundy_tile/report.json``) and equal those of
+``runs/tile-08-port-hold.rst``. The top's are from the fifth pass's
+sign-off report (``build/signoff/lundy_alu/report.json``), in which both
+rails pass the top's 1.4%. No ``make check-ir`` is recorded for the fifth
+pass, so the sums were added by hand.
 
 Keep-outs and routing layers
 ----------------------------
@@ -238,12 +278,15 @@ Keep-outs and routing layers
    * - supply pins
      - M9 (sign-off limit for supply pins)
 
-The routed layout of the fourth pass (``runs/top-07-route.rst``) has
-signal wire on M1 to M7 and none on M8 or M9. Every layer from M1 to M9 is therefore taken inside the outline, and the
-GPU top level must treat the whole outline as a routing blockage on M1 to
-M9 except for its connections to the M9 straps. No placement halo is set by
-the block. Its rows stop 1.080 um inside the outline on every side, and the
-GPU top level chooses its own halo for access to the pins.
+The routed layout of the fifth pass has signal wire on M2 to M7 and none on
+M8 or M9. Every layer from M1 to M9 is therefore taken inside the outline,
+and the GPU top level must treat the whole outline as a routing blockage on
+M1 to M9 except for its connections to the M9 straps. The abstract LEF
+carries this as obstructions on M1 to M9 from x = 0 to 995.232 um over the
+full height, which cover every shape of the macro and leave a 1.068 um strip
+along the east edge open. No placement halo is set by the block. Its rows
+stop 1.080 um inside the outline on every side, and the GPU top level
+chooses its own halo for access to the pins.
 
 Clocks
 ------
@@ -272,11 +315,14 @@ that needs the core domain then ends with ERROR after 16 ``hclk`` cycles.
 
 The clock pins drive the block's own trees. The insertion delay below is
 the clock arrival at the registers, midway between early and late, counted
-from the edge at the pin, on the routed fourth pass with sign-off's
-extracted parasitics (``runs/flat-03-top-07.rst``). The top's own registers
-set the reference for the port budgets in `Port timing`_. The tiles'
-registers are listed because the block balances the top's registers to
-them.
+from the edge at the pin, on the routed fifth pass with sign-off's
+extracted parasitics. The top's registers are from sign-off's timing
+reports (``build/signoff/lundy_alu/timing``), which give the same SS and FF
+figures as ``runs/flat-04-top-08.rst``. The tiles' registers are from
+``runs/flat-04-top-08.rst``, which timed SS and FF only. The top's own
+registers set the reference for the port budgets in `Port timing`_. The
+tiles' registers are listed because the block balances the top's registers
+to them.
 
 .. list-table::
    :header-rows: 1
@@ -287,47 +333,58 @@ them.
      - Tile registers, mean (range)
    * - ``clk``
      - SS
-     - 790.1 ps (722.6 to 978.4 ps, 4,359 registers)
-     - 810.9 ps (755.6 to 867.1 ps, 44,000 registers)
+     - 793.8 ps (749.6 to 850.1 ps, 4,359 registers)
+     - 800.4 ps (760.4 to 826.6 ps, 44,000 registers)
    * - ``clk``
      - TT
-     - not recorded
+     - 633.2 ps (596.4 to 672.0 ps)
      - not recorded
    * - ``clk``
      - FF
-     - 548.1 ps (508.7 to 714.3 ps)
-     - 569.0 ps (520.5 to 626.5 ps)
+     - 548.9 ps (516.6 to 582.4 ps)
+     - 556.3 ps (518.9 to 584.8 ps)
    * - ``hclk``
      - SS
-     - 108.2 ps (98.9 to 113.4 ps, 167 registers)
+     - 108.2 ps (98.9 to 113.5 ps, 167 registers)
      - none
    * - ``hclk``
      - TT
-     - not recorded
+     - 82.2 ps (75.3 to 86.6 ps)
      - none
    * - ``hclk``
      - FF
-     - 69.1 ps (63.5 to 73.0 ps)
+     - 69.1 ps (63.5 to 73.1 ps)
      - none
 
-These are fourth-pass figures. The fifth pass rebuilds the ``clk`` tree, so
-its insertion delay will move. The post-route sign-off database of the
-fourth pass read a mean of 786.1 ps at SS before the clock ECO
-(``runs/top-07-route.rst``).
+The hand-off Liberty also carries ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``clk`` and ``hclk``, which
+``tools/check_views.tcl`` does not compare, because it times the views with
+propagated clocks. At FF the rising-edge figures of ``clk`` are 504.7 ps for
+the minimum and 468.8 ps for the maximum, the maximum below the minimum and
+both below the earliest register in the table. The macro should therefore be
+timed with propagated clocks, and its insertion delay taken from the table
+above.
 
 Port timing
 -----------
 
 Every port other than the clocks, the resets and ``scan_en`` goes to or
-comes from a flip-flop next to its pin. The SDC counts every budget from
-the mean clock arrival at the top's own registers, which the sign-off
-procedure ``at_mean_arrival`` gives as the register nearest that mean. The
-tiles' registers are not in that mean. An input budget is the time the
-outside may take after that arrival, and an output budget the time the
-outside needs before the next one. The minimum input and output delays are
-zero from the same point. Every input is driven by a ``BUFx4_ASAP7_75t_R``
-and every output loaded with 4 fF in the block's closure, and a weaker
-driver or a larger load must be checked again.
+comes from a flip-flop next to its pin. The SDC counts every budget from the
+mean clock arrival at the top's own registers, which the sign-off procedure
+``at_mean_arrival`` gives as the register nearest that mean. The tiles'
+registers are not in that mean. The hand-off SDC names one such register for
+all three corners as the reference of every budget
+(``u_const_store/g_entry[11].value[1]$_DFFE_PN_/CLK`` for ``clk`` and
+``u_ahb_slave/hrdata[16]$_DFF_P_/CLK`` for ``hclk``), and both are clocked
+within 0.6 ps of the mean at every corner. Every ``clk`` port register is
+clocked within 53.3 ps of the mean, 42.9 ps at worst in the fifth pass (at
+SS).
+
+An input budget is the time the outside may take after that arrival, and an
+output budget the time the outside needs before the next one. The minimum
+input and output delays are zero from the same point. Every input is driven
+by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF in the block's
+closure, and a weaker driver or a larger load must be checked again.
 
 .. list-table::
    :header-rows: 1
@@ -387,39 +444,59 @@ valid by its latest time and holds until its earliest. The block keeps its
      - Input and output, earliest
    * - issue
      - SS
-     - 1,270.1
-     - 1,376.8
-     - 790.1
+     - 1,273.8
+     - 1,380.4
+     - 793.8
    * - load return
      - SS
-     - 1,220.1
-     - 1,426.8
-     - 790.1
+     - 1,223.8
+     - 1,430.4
+     - 793.8
    * - export
      - SS
-     - 1,320.1
-     - 1,326.8
-     - 790.1
+     - 1,323.8
+     - 1,330.4
+     - 793.8
+   * - issue
+     - TT
+     - 1,113.2
+     - 1,219.9
+     - 633.2
+   * - load return
+     - TT
+     - 1,063.2
+     - 1,269.9
+     - 633.2
+   * - export
+     - TT
+     - 1,163.2
+     - 1,169.9
+     - 633.2
    * - issue
      - FF
-     - 1,028.1
-     - 1,134.8
-     - 548.1
+     - 1,028.9
+     - 1,135.5
+     - 548.9
    * - load return
      - FF
-     - 978.1
-     - 1,184.8
-     - 548.1
+     - 978.9
+     - 1,185.5
+     - 548.9
    * - export
      - FF
-     - 1,078.1
-     - 1,084.8
-     - 548.1
+     - 1,078.9
+     - 1,085.5
+     - 548.9
    * - AHB-Lite
      - SS
      - 1,708.2
      - 2,508.2
      - 108.2
+   * - AHB-Lite
+     - TT
+     - 1,682.2
+     - 2,482.2
+     - 82.2
    * - AHB-Lite
      - FF
      - 1,669.1
@@ -428,21 +505,73 @@ valid by its latest time and holds until its earliest. The block keeps its
 
 The latest input is the mean arrival plus the budget, the latest output the
 mean arrival plus the period less the budget, and the earliest time is the
-mean arrival. The table uses the fourth pass's insertion delays
-(``runs/flat-03-top-07.rst``) and is not final. TT is not given, because
-the TT insertion delay was not recorded.
+mean arrival. The table uses the fifth pass's insertion delays.
+
+The hand-off Liberty is written from the flow's constraints, in which
+``scan_en`` is free, so one view serves both modes. It models each port by
+its worst arcs against the clock pin. Every input has a setup and a hold
+constraint, and every output a clock-to-output table against its load. The
+33 inputs that the block does not read (``haddr[31:12]``, ``hburst``,
+``hprot``, ``htrans[0]`` and ``iss_bundle[95:91]``) have no arc. The worst
+arcs of each interface are given below in ps against the clock edge at the
+pin, so a negative setup lets the input arrive after that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup, SS / TT / FF
+     - Hold, SS / TT / FF
+     - Clock to output at 4 fF, SS / TT / FF
+   * - issue
+     - -374.5 / -341.3 / -320.2
+     - 616.5 / 518.7 / 468.1
+     - 997.9 / 786.4 / 673.7
+   * - load return
+     - -270.4 / -199.1 / -165.7
+     - 628.8 / 512.3 / 452.0
+     - 1,062.5 / 835.8 / 714.4
+   * - export
+     - -491.6 / -422.1 / -391.4
+     - 552.1 / 467.0 / 428.2
+     - 980.7 / 762.9 / 644.2
+   * - AHB-Lite
+     - 268.4 / 178.2 / 131.5
+     - 22.9 / 22.5 / 27.1
+     - 244.9 / 175.9 / 138.1
+   * - ``clk`` chains
+     - -360.0 / -295.0 / -267.4
+     - 590.1 / 505.0 / 462.7
+     - 1,269.9 / 1,025.8 / 889.4
+   * - ``hclk`` chain
+     - 75.9 / 69.4 / 66.7
+     - -13.2 / -27.1 / -30.8
+     - 401.0 / 312.4 / 260.5
+
+The Liberty is written as ``write_timing_model`` times the block, with no
+derate and no driving cell, so it reads looser than sign-off. At SS it lets
+``ld_valid`` arrive 1,337.1 ps after the launching edge at the pin, while
+sign-off, with its derates, driver and 30 ps uncertainty, needs it by
+1,204.7 ps. The GPU top level must apply its own derates and uncertainty to
+the macro's arcs. Each output has a single clock-to-output table, the late
+one, so a hold check at the receiving register must use the earliest output
+time above rather than the Liberty.
+
+In the fifth pass two input paths miss their budget at SS, from ``ld_valid``
+to the clock-gate enables of load-return lanes 15 and 14, worst -19.1 ps
+(``runs/top-08-route.rst``, ``runs/flat-04-top-08.rst``). ``ld_valid``
+must therefore arrive 19.1 ps before the load-return figures above until a
+later pass closes it.
 
 ``rst_n`` is asynchronous. It is bounded inside the block to one core
 period from the pin to its synchronizer and has no hold check, so the GPU
 top level needs no timing on it. ``scan_en`` is held constant by case
 analysis in both modes, so no path from it is timed, and it must be
 changed only between shift and capture with time for it to settle through
-the block. That time has not been characterised.
-
-In the fourth pass one input path misses its budget: ``ld_valid`` to the
-lane 15 load-return clock gate is -7.3 ps at SS (``runs/top-07-route.rst``),
-so ``ld_valid`` must arrive 7.3 ps before the load-return figures above
-until a later pass closes it.
+the block. That time has not been signed off. The only figure so far is
+the hand-off Liberty's setup arc on ``scan_en``, by which a change must
+reach the pin 5,521 ps before the ``clk`` edge at SS (4,499 ps at TT and
+4,003 ps at FF).
 
 Resets
 ------
@@ -452,8 +581,9 @@ are independent. Every flip-flop with a reset uses a synchronous reset, so
 each reset must be held for at least four cycles of its clock with the
 clock running. Outputs are unknown at
 power-up until the clock has run through a reset. The top's ``scan_out``
-ports are known after reset in functional mode (``make check-reset-top``,
-``runs/top-07-route.rst``).
+ports are known after reset in functional mode on the fourth pass
+(``make check-reset-top``, ``runs/top-07-route.rst``). No such check is
+recorded for the fifth pass.
 
 ``rst_n`` may be asserted and released at any time. Let edge ``R`` be the
 first ``clk`` edge that samples ``rst_n`` high.
@@ -580,21 +710,23 @@ run with ``scan_en`` at 0 and are timed as ``func``.
      - 167
      - south, west end
 
-The tile chains are from ``runs/tile-08-port-hold.rst``. The top's eight
-chains hold 4,526 scan flip-flops (``make check-scan-top``,
-``runs/top-07-route.rst``), split by clock as in ``runs/flat-03-top-07.rst``.
-The kit's scan flip-flop has only an inverting output, which feeds the next
-scan input, so the data inverts from each flip-flop to the next and the
-pattern generator must be told so. No chain ends on the first stage of a
-synchronizer.
+The tile chains are from ``runs/tile-08-port-hold.rst``, whose flow files
+the recovered tile repeats. The top's eight chains held 4,526 scan
+flip-flops in the fourth pass (``make check-scan-top``,
+``runs/top-07-route.rst``). The fifth pass has the same 4,526 flip-flops,
+4,359 on ``clk`` and 167 on ``hclk`` (``runs/flat-04-top-08.rst``), but no
+``make check-scan-top`` is recorded for it. The kit's scan flip-flop has
+only an inverting output, which feeds the next scan input, so the data
+inverts from each flip-flop to the next and the pattern generator must be
+told so. No chain ends on the first stage of a synchronizer.
 
 Vt mix and leakage
 ------------------
 
 The shares are counts of standard cells, without taps, fill, decap and the
-tiles, and the leakage is at TT (0.7 V, 25 C), from ``make check-vt-tile``
-and ``make check-vt-top``. The project's limits are SLVT at most 35% and RVT
-at least 30% at each level.
+tiles, and the leakage is at TT (0.7 V, 25 C), both from
+``tools/vt_mix.tcl``. The project's limits are SLVT at most 35% and RVT at
+least 30% at each level.
 
 .. list-table::
    :header-rows: 1
@@ -606,43 +738,54 @@ at least 30% at each level.
      - Leakage at TT
      - Run
    * - tile, one instance
-     - 25.3%
-     - 18.0%
-     - 56.7%
-     - 118.07 uW
-     - ``runs/tile-08-port-hold.rst``
+     - 5.7%
+     - 12.4%
+     - 81.9%
+     - 59.20 uW
+     - ``runs/tile-09-leakage.rst``
    * - top, own cells
-     - 19.5%
-     - 36.9%
-     - 43.5%
-     - 113.49 uW
-     - ``runs/top-07-route.rst``
+     - 19.9%
+     - 36.7%
+     - 43.4%
+     - 120.01 uW
+     - ``runs/top-08-route.rst``
 
-The macro's leakage at TT is therefore about 2.00 mW (sixteen tiles and the
-top's own cells). The top's figures are not final, because the fifth pass
-changes the clock tree and the Vt recovery. The Vt mix of both levels is
-reported in the :doc:`Vt report <vt_report>`.
+The tile's figures are after its leakage recovery, which left the 6,939
+cells on its port paths as they were, so its Liberty views and LEF are
+byte-identical to those before the recovery. The top's figures are those of
+the signed-off fifth-pass database, which was not recovered. A recovery
+trial on a copy of it reached 17.2% SLVT, 47.5% RVT and 113.27 uW, and the
+sixth pass recovers leakage in its final stage. The macro's leakage at TT is
+about 1.07 mW (sixteen tiles and the top's own cells). The tile's Vt figures
+and the paths that still need SLVT are in the :doc:`Vt report <vt_report>`,
+which has no figures of the top yet.
 
 Open items
 ----------
 
-The top's sign-off of the fourth pass is open on slack, clocks and
-electrical rules (``runs/top-07-route.rst``, ``signoff/pending``).
+The top's sign-off of the fifth pass fails on the record check and is open
+on slack, clocks and electrical rules (``runs/top-08-route.rst``,
+``signoff/pending``).
 
-- Setup at SS misses by 7.3 ps on ``ld_valid`` to the lane 15 load-return
-  clock gate.
-- Hold at FF misses on 59 endpoints, worst -18.9 ps, all at the pins of
-  ``u_tile_7``, whose clock pin arrives late.
-- Three chain-end registers that drive ``scan_out[86:80]`` are clocked
-  173 ps after the mean at SS, against a limit of 53.3 ps.
-- Clock slew at TT is over the limit on 92 pins (125 ps), and slew at SS on
-  19 pins (426 ps).
-- Flat timing of both levels fails (``runs/flat-03-top-07.rst``). Hold at
-  FF is -26.3 ps inside ``u_tile_7`` (133 endpoints), whose registers are
-  clocked 68 ps after the top's mean. Setup at SS is -27.0 ps on three of
-  the top's port paths when their budgets count from the mean of every
-  register, tiles included (810.9 ps against 790.1 ps at SS).
+- Setup at SS misses by 19.1 ps on ``ld_valid`` to the lane 15 load-return
+  clock gate, and on the lane 14 gate.
+- Hold misses on one scan-shift endpoint, ``u_issue/credit[3]`` to the scan
+  input of ``u_const_store/g_entry[1].value[12]``, by 12.9 ps at SS,
+  15.7 ps at TT and 19.9 ps at FF.
+- Clock slew at TT is over the limit on 62 pins (136.5 ps), and slew at SS
+  on 38 pins (410 ps).
+- The record check fails because the fifth pass's figures are not yet in
+  ``runs/signoff.csv`` (workload power 121.63 mW against the fourth pass's
+  125.14 mW).
+- Flat timing of both levels fails on the top's own misses only
+  (``runs/flat-04-top-08.rst``). Setup at SS is -24.65 ps on the same two
+  clock-gate enables, whose budgets in the flat session count from the mean
+  of every register, the tiles' included (tile registers at 800.4 ps against
+  the top's 793.8 ps at SS), and hold is missed on the same scan-shift
+  endpoint. Hold inside the tiles meets.
+- The top's leakage has not been recovered in the flow, so the hand-off is
+  not complete.
 
-The Liberty and abstract views of the top, and the TT insertion delays, do
-not exist yet. Every figure of the top in these notes is to be replaced
-with the signed-off pass's.
+The TT insertion delay of the tiles' registers has not been recorded. Every
+figure of the top in these notes is to be replaced with the signed-off
+pass's.
