@@ -46,18 +46,25 @@ figures are from `signoff` 1.6d with extracted parasitics.
 | Leakage at TT | recovered, reported per level | tile 118.07 uW before and 59.20 uW after recovery; top's own cells 120.01 uW, 113.27 uW on the trial copy | `runs/tile-09-leakage.rst`, `runs/top-08-route.rst`, `doc/vt_report.rst` |
 | Static IR drop | 2% per rail (tile 0.6%, top 1.4%) | tile 0.353% (VDD), 0.229% (VSS); top 1.240%, 1.221%; sum 1.593% and 1.450% | `runs/tile-08-port-hold.rst`, `runs/top-07-route.rst` |
 | Die area goal | at most 166,000 um2 | 165,435.6 um2 | `runs/top-07-route.rst` |
-| Flat timing | the same targets | setup -27.0 ps at SS on 3 top port paths; hold at FF +7.5 ps inside 15 tiles, -26.3 ps inside `u_tile_7` (133 endpoints), -7.3 ps at the top's registers | `runs/flat-03-top-07.rst` |
+| Flat timing | the same targets | fifth pass: every flat miss is the top's own (setup -24.65 ps at SS on the lane 15 clock-gate enable, hold -19.94 ps at FF on one scan input); hold inside the tiles meets | `runs/flat-04-top-08.rst` |
 | Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 checks, recovered database); top: SIGNOFF FAIL only on `record` (power 121.63 mW against the fourth pass's recorded 125.14 mW, not re-recorded yet), slack, clocks and electrical OPEN on their pending rows, DRC and every other check passes | `runs/tile-09-leakage.rst`, `runs/top-08-route.rst` |
 
 ## Status
 
-The machine was replaced before this session and the build folder was
-lost, so both levels were rebuilt from the committed files. The tile's
-figures are from the flow of commit `582d183` (`runs/tile-09-leakage.rst`),
-the top's from its fifth pass, rebuilt from synthesis with the flow of
-`324c255` (`runs/top-08-route.rst`); this README is at the commit that
-records them. The design is not signed off: the tile passes, the top does
-not.
+The tile's figures are from the flow of commit `582d183`
+(`runs/tile-09-leakage.rst`), the top's from its fifth pass with the flow of
+`324c255` (`runs/top-08-route.rst`), and flat timing from
+`runs/flat-04-top-08.rst`. The design is not signed off: the tile passes,
+the top does not.
+
+A sixth top pass is running at this commit. Its route stage ends with an
+ECO inside the router's session (`flow/lundy_alu/route_eco.tcl`,
+`flow/eco_route.tcl`): the post-route swaps, delay cells for hold, larger
+cells for setup and slew, and split clock leaves, routed incrementally while
+the router still holds its state. Its first run stopped in the setup repair
+on an input port after the hold repair had brought the one hold endpoint
+from -25.7 to +12.2 ps, and was run again with the fix. The top's final
+stage recovers leakage again. Its figures are not in this commit.
 
 Closed: the specification and review table (case D1 fixed in the RTL by a
 sequence bit on the AHB crossing, with a directed test), the reference
@@ -67,39 +74,36 @@ survivors proved equivalent by formal miters, `tests/formal`, and the
 fourth, a high counter bit, reached by a unit bench of the counters,
 `make check-counters`), constraints for both modes at both levels, the tile
 signed off (SIGNOFF PASS) after leakage recovery, with views that the
-recovery leaves unchanged, the top routed to GDS with no router violation
-and its port-register skew within 53.3 ps at every corner, LVS clean at
-both levels as far as the kit allows, the IR sum across the levels, the
-project's scan, reset, Vt, IR, floorplan and flat-timing scripts with their
-failing cases, `make handoff` with its read-back check (run on the tile so
-far), and `make signoff`, which rebuilds every level and runs sign-off and
-those scripts.
+recovery leaves unchanged, the project's scan, reset, Vt and floorplan
+checks on the routed tile (all pass), the top routed to GDS with no router
+violation and its port-register skew within 53.3 ps at every corner, hold
+inside the tiles in flat timing, LVS clean at both levels as far as the kit
+allows, the IR sum across the levels, and `make handoff`, whose views built
+from the fifth pass and passed the read-back check at both levels (top:
+2,485 ports, 22,512 arcs, worst 0.0002%).
 
-Open at the top, each with its row in `signoff/pending`:
+Open at the top, each with its row in `signoff/pending` (fifth-pass
+figures):
 
-- setup at SS on two clock-gate enables (`ld_valid` to the lane 15
-  load-return gate, -19.1 ps): the post-route ECO swaps threshold voltages
-  only and ran out of cells on the path;
+- setup at SS on two clock-gate enables (`ld_valid` to the lane 15 and 14
+  load-return gates, -19.1 ps);
 - hold at FF on one scan-shift endpoint (-19.9 ps, `u_issue/credit[3]` to
-  `u_const_store/g_entry[1].value[12]`); the 59 endpoints at `u_tile_7`'s
-  pins of the fourth pass are gone. Delay cells after routing need an ECO
-  route, and four attempts have not routed clean (the fourth,
-  `flow/eco_route.tcl`, is a trial outside the flow);
-- clock slew at TT (62 pins, 136.5 ps) on routed leaf wires behind the
-  boundary balance's delay chains;
-- slew at SS on 38 pins of long nets across the north strip that placement
-  buffers repair, where a planned repeater chain is still to be written;
-- the top's leakage recovery, tried on a copy only (TT leakage 120.01 to
-  113.27 uW), where the hold floor stopped most batches.
+  `u_const_store/g_entry[1].value[12]`);
+- clock slew at TT (62 pins, 136.5 ps) on five leaves of 62 to 115 um
+  behind the boundary balance's delay chains;
+- slew at SS on 38 pins of long nets across the north strip;
+- flat timing, which fails on the same top misses.
 
-Flat timing was last run on the fourth pass (`runs/flat-03-top-07.rst`,
-FAIL: hold at FF -26.3 ps inside `u_tile_7`, setup at SS -27.0 ps on three
-top port paths) and has not been run on this pass or on the recovered
-tile.
+Weaknesses found and not yet fixed: the top's Liberty from `make handoff`
+gives a `max_clock_tree_path` for `clk` below its `min_clock_tree_path`
+(468.8 against 504.7 ps at FF), and `tools/check_views.tcl` compares setup,
+hold and output arcs but not the clock-tree arcs, so it cannot see that.
+The hand-off's Liberty carries no derate, and its outputs have the late
+clock-to-output table only (`doc/integration.rst`).
 
-Not run this session: `make check-flat`, the project's checks on the
-fifth pass's routed top, `make handoff` on the top, `make signoff` from a
-clean checkout in one run, and the release.
+Not done: the top's own checks on a routed pass since the fourth, the Vt
+report's top figures (the top has not been recovered in the flow yet), and
+release 1.0.
 
 ## Building
 
