@@ -178,3 +178,13 @@ worst hold slack at that stage, area is the placed cell area without fill.
      - 0
      - 0
      - 3,864 um2 of own cells, 468.5 mm of wire
+   * - ``top-09-route``
+     - ``608f54a``
+     - sixth pass from the fifth's global route: ECO inside the routing session
+     - route stage stopped twice (a port in the setup repair, then the session's end); no result
+     - not judged
+     - not judged
+     - not judged
+     - 0 before the ECO
+     - 0
+     - not judged

@@ -57,14 +57,17 @@ The tile's figures are from the flow of commit `582d183`
 `runs/flat-04-top-08.rst`. The design is not signed off: the tile passes,
 the top does not.
 
-A sixth top pass is running at this commit. Its route stage ends with an
-ECO inside the router's session (`flow/lundy_alu/route_eco.tcl`,
-`flow/eco_route.tcl`): the post-route swaps, delay cells for hold, larger
-cells for setup and slew, and split clock leaves, routed incrementally while
-the router still holds its state. Its first run stopped in the setup repair
-on an input port after the hold repair had brought the one hold endpoint
-from -25.7 to +12.2 ps, and was run again with the fix. The top's final
-stage recovers leakage again. Its figures are not in this commit.
+A sixth top pass was started from the fifth's global route
+(`runs/top-09-route.rst`). Its route stage ends with an ECO inside the
+router's session (`flow/lundy_alu/route_eco.tcl`, `flow/eco_route.tcl`):
+the post-route swaps, delay cells for hold, larger cells for setup and
+slew, and split clock leaves, routed incrementally while the router still
+holds its state. The first run stopped in the setup repair on an input
+port. The second split the five long clock leaves and gave the hold
+endpoints their delay cells, and was still in its setup repair when the
+session ended, so the pass has no result and no figure of it is claimed.
+The top's final stage recovers leakage again. The build's top database is
+the fifth pass's until the sixth pass's route stage finishes.
 
 Closed: the specification and review table (case D1 fixed in the RTL by a
 sequence bit on the AHB crossing, with a directed test), the reference
@@ -99,7 +102,10 @@ gives a `max_clock_tree_path` for `clk` below its `min_clock_tree_path`
 (468.8 against 504.7 ps at FF), and `tools/check_views.tcl` compares setup,
 hold and output arcs but not the clock-tree arcs, so it cannot see that.
 The hand-off's Liberty carries no derate, and its outputs have the late
-clock-to-output table only (`doc/integration.rst`).
+clock-to-output table only (`doc/integration.rst`). The in-session setup
+repair printed an empty endpoint name with an infinite slack after its
+move, so it judged that move on the other figures alone
+(`runs/top-09-route.rst`).
 
 Not done: the top's own checks on a routed pass since the fourth, the Vt
 report's top figures (the top has not been recovered in the flow yet), and
