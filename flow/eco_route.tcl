@@ -501,11 +501,11 @@ if {$step in {repair session}} {
       set best ""
       set best_slack $before
       foreach driver [lindex $entry 1] {
-        set pin [get_pins -quiet $driver]
-        if {![llength $pin]} {
+        set driver_pin [get_pins -quiet $driver]
+        if {![llength $driver_pin]} {
           continue
         }
-        set cell [get_cells -of_objects $pin]
+        set cell [get_cells -of_objects $driver_pin]
         set inst [sta::sta_to_db_inst $cell]
         if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [$inst isFixed]} {
           continue
