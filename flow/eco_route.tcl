@@ -141,6 +141,111 @@ proc insert {pin_name master} {
   return [list $cell [$iterm getNet] $iterm $pin_name]
 }
 
+# the driver and load pin of each net on the worst path to a pin, clock
+# network left out, as {driver load} names
+proc stages {pin corner side} {
+  set paths [find_timing_paths -path_delay $side -to $pin -corner [sta::find_scene $corner]]
+  set found {}
+  if {![llength $paths]} {
+    return $found
+  }
+  # The path lists its pins from the endpoint back.
+  set driver ""
+  foreach step [lreverse [[[lindex $paths 0] path] pins]] {
+    if {[sta::is_clock $step]} {
+      set driver ""
+      continue
+    }
+    if {[$step is_driver]} {
+      set driver [get_full_name $step]
+    } elseif {$driver ne ""} {
+      lappend found [list $driver [get_full_name $step]]
+      set driver ""
+    }
+  }
+  return $found
+}
+
+proc location {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+proc distance {first second} {
+  expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
+}
+
+# a repeater halfway along a long stage of a setup path: the loads of the
+# driver's net nearer the path's load than the driver move to it; returns
+# {cell new_net first_net load_iterms} or "" where the stage is short
+proc repeat {driver load master reach} {
+  variable repeated
+  set driver_iterm [sta::sta_to_db_pin [get_pins $driver]]
+  set load_iterm [sta::sta_to_db_pin [get_pins $load]]
+  set net [$driver_iterm getNet]
+  set from [location $driver_iterm]
+  set to [location $load_iterm]
+  if {$net eq "NULL" || [distance $from $to] < $reach} {
+    return ""
+  }
+  set moved {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set point [location $iterm]
+    if {[distance $point $to] < [distance $point $from]} {
+      lappend moved $iterm
+      lappend xs [lindex $point 0]
+      lappend ys [lindex $point 1]
+    }
+  }
+  if {![llength $moved] || [llength [$net getBTerms]]} {
+    return ""
+  }
+  set x [expr {([lindex $from 0] + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}]
+  set y [expr {([lindex $from 1] + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]
+  set pins [lmap iterm $moved {pin_of $iterm}]
+  set cell [insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] \
+              -buffer_name eco_setup_[incr repeated] -net_name eco_setup_net_$repeated]
+  set cell [sta::sta_to_db_inst $cell]
+  estimate [list [get_pins $driver] [lindex $pins 0]]
+  return [list $cell [[lindex $moved 0] getNet] $net $moved]
+}
+
+# The estimator crashes (computeAverageCutResistance, seen on gcd) when a
+# net is estimated before the resizer has inserted a cell in the session;
+# a buffer inserted and removed again sets it up.
+proc warm_up {pin master} {
+  variable warm
+  if {[info exists warm]} {
+    return
+  }
+  remove [insert $pin $master]
+  set warm 1
+}
+
+proc unrepeat {record} {
+  lassign $record cell new_net net moved
+  foreach iterm $moved {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $new_net
+  foreach iterm $moved {
+    $iterm connect $net
+  }
+  estimate [list [pin_of [lindex $moved 0]]]
+}
+
 # The load goes back to its first net by odb, which keeps that net and its
 # wires; insert_buffer's own removal may keep the new net instead.
 proc remove {record} {
@@ -487,21 +592,45 @@ if {$step in {repair session}} {
     set waiting $still
   }
 
-  # setup: faster and larger cells
-  # Each round tries every move on every cell of the path and keeps the one
-  # that gains most without loss elsewhere.
+  # setup: faster and larger cells, and repeaters on long stages
+  # Each round reads the endpoint's worst path again, tries every move on
+  # every cell of it and a repeater on every stage longer than
+  # ECO_ROUTE_REPEATER_REACH um, and keeps the move that gains most without
+  # loss elsewhere. A repeater's trial estimates the stage's nets from
+  # placement, so its gain is read against the same estimate of the stage
+  # without it. The fifth pass's setup misses sat on ld_valid's stages
+  # across the north strip, up to 119 ps each with little slew
+  # (runs/top-08-route.rst), which no resizing gains back.
   set resized {}
   set original_masters {}
-  dict for {pin entry} $setup_ends {
-    for {set round 1} {$round <= $rounds} {incr round} {
-      set before [eco_route::slack $pin $setup_corner max]
+  set repeaters {}
+  set setup_guard [expr {[env_var_exists_and_non_empty ECO_ROUTE_SETUP_GUARD] ? $::env(ECO_ROUTE_SETUP_GUARD) : $guard}]
+  set setup_aim [expr {$setup_margin + $setup_guard}]
+  set setup_rounds [expr {[env_var_exists_and_non_empty ECO_ROUTE_SETUP_ROUNDS] ? $::env(ECO_ROUTE_SETUP_ROUNDS) : $rounds}]
+  set reach [expr {[env_var_exists_and_non_empty ECO_ROUTE_REPEATER_REACH] ? $::env(ECO_ROUTE_REPEATER_REACH) : 0}]
+  set repeater_cells {}
+  foreach master [env_var_or_empty ECO_ROUTE_REPEATER_CELLS] {
+    if {[eco_route::usable $master]} {
+      lappend repeater_cells $master
+    }
+  }
+  if {$reach > 0 && ![llength $repeater_cells]} {
+    utl::error FLW 902 "eco route: ECO_ROUTE_REPEATER_REACH is set and no repeater cell is usable (ECO_ROUTE_REPEATER_CELLS)"
+  }
+  set eco_route::repeated 0
+  set repeater_trials 0
+  dict for {endpoint entry} $setup_ends {
+    for {set round 1} {$round <= $setup_rounds} {incr round} {
+      set before [eco_route::slack $endpoint $setup_corner max]
       if {$before >= $setup_aim} {
         break
       }
       set best ""
+      set best_gain 0.1
       set best_slack $before
-      foreach driver [lindex $entry 1] {
-        set driver_pin [get_pins -quiet $driver]
+      set path [eco_route::stages $endpoint $setup_corner max]
+      foreach stage $path {
+        set driver_pin [get_pins -quiet [lindex $stage 0]]
         if {![llength $driver_pin]} {
           continue
         }
@@ -526,26 +655,71 @@ if {$step in {repair session}} {
             }
           }
           replace_cell $cell $move
-          set after [eco_route::slack $pin $setup_corner max]
+          set after [eco_route::slack $endpoint $setup_corner max]
           set found [eco_route::worse $current [eco_route::measure]]
           replace_cell $cell $master
-          if {![llength $found] && $after > $best_slack + 0.1} {
-            set best [list $cell $inst $master $move]
+          if {![llength $found] && $after - $before > $best_gain} {
+            set best [list resize $cell $inst $master $move]
+            set best_gain [expr {$after - $before}]
             set best_slack $after
           }
         }
       }
+      if {$reach > 0} {
+        foreach stage $path {
+          lassign $stage driver load
+          if {![llength [get_pins -quiet $driver]] || ![llength [get_pins -quiet $load]]} {
+            continue
+          }
+          set driver_iterm [sta::sta_to_db_pin [get_pins $driver]]
+          set load_iterm [sta::sta_to_db_pin [get_pins $load]]
+          if {[eco_route::distance [eco_route::location $driver_iterm] [eco_route::location $load_iterm]] < $reach
+              || [[$driver_iterm getInst] isFixed] || [[[$driver_iterm getInst] getMaster] isBlock]} {
+            continue
+          }
+          # the stage as the estimate reads it without a repeater
+          eco_route::warm_up $load [lindex $repeater_cells 0]
+          eco_route::estimate [list [get_pins $driver]]
+          set current [eco_route::measure]
+          set base [eco_route::slack $endpoint $setup_corner max]
+          foreach master $repeater_cells {
+            set record [eco_route::repeat $driver $load $master $reach]
+            if {$record eq ""} {
+              break
+            }
+            incr repeater_trials
+            set after [eco_route::slack $endpoint $setup_corner max]
+            set found [eco_route::worse $current [eco_route::measure]]
+            eco_route::unrepeat $record
+            if {![llength $found] && $after - $base > $best_gain} {
+              set best [list repeat $driver $load $master]
+              set best_gain [expr {$after - $base}]
+              set best_slack $after
+            }
+          }
+          set current [eco_route::measure]
+        }
+      }
       if {$best eq ""} {
-        utl::info FLW 882 "eco route: setup $pin at [eco_route::ps $before] ps, no move without loss elsewhere"
+        utl::info FLW 882 "eco route: setup $endpoint at [eco_route::ps $before] ps, no move without loss elsewhere"
         break
       }
-      lassign $best cell inst master move
-      replace_cell $cell $move
-      set current [eco_route::measure]
-      if {![dict exists $original_masters [$inst getName]]} {
-        dict set original_masters [$inst getName] $master
+      if {[lindex $best 0] eq "resize"} {
+        lassign $best kind cell inst master move
+        replace_cell $cell $move
+        set current [eco_route::measure]
+        if {![dict exists $original_masters [$inst getName]]} {
+          dict set original_masters [$inst getName] $master
+        }
+        utl::info FLW 883 "eco route: setup round $round $endpoint [eco_route::ps $before] -> [eco_route::ps $best_slack] ps, [$inst getName] $master -> $move"
+      } else {
+        lassign $best kind driver load master
+        set record [eco_route::repeat $driver $load $master $reach]
+        set current [eco_route::measure]
+        lappend repeaters [lindex $record 0]
+        eco_record [list added [[lindex $record 0] getName] $master $load]
+        utl::info FLW 883 "eco route: setup round $round $endpoint [eco_route::ps $before] -> [eco_route::ps [eco_route::slack $endpoint $setup_corner max]] ps, [[lindex $record 0] getName] $master between $driver and $load ([llength [lindex $record 3]] loads)"
       }
-      utl::info FLW 883 "eco route: setup $pin [eco_route::ps $before] -> [eco_route::ps $best_slack] ps, [$inst getName] $master -> $move"
     }
   }
   # slew: larger drivers on the signal nets over their limit
@@ -621,12 +795,12 @@ if {$step in {repair session}} {
     }
     eco_record [list resized $name $master [[$inst getMaster] getName]]
   }
-  utl::info FLW 884 "eco route: [llength $added] delay cells added, [llength $resized] cells resized, [expr {[dict size $original_masters] - [llength $resized]}] swapped to another threshold voltage"
+  utl::info FLW 884 "eco route: [llength $added] delay cells and [llength $repeaters] repeaters added ($repeater_trials repeater trials), [llength $resized] cells resized, [expr {[dict size $original_masters] - [llength $resized]}] swapped to another threshold voltage"
   eco_time timing $start
 
   # legalize the new and resized cells alone
   set start [clock seconds]
-  set changed [concat $clock_buffers $added $resized]
+  set changed [concat $clock_buffers $added $repeaters $resized]
   set moving {}
   foreach inst $changed {
     dict set moving [$inst getName] 1

@@ -214,8 +214,14 @@ alu_eco_inputs = $(alu_flow)/eco_extract.tcl $(alu_flow)/eco_clock.tcl $(alu_flo
 # leaves with a sink over 50 ps of slew get a buffer for every 30 um: the
 # five leaves over the limit of 60 ps in the fifth pass spanned 62 to 115 um,
 # and their slews read the same at SS and TT.
+# Setup is repaired to 5 ps over 0 at SS, with repeaters on stages over
+# 60 um: the fifth pass's two misses were ld_valid's stages across the
+# north strip, wire delay of up to 119 ps a stage at little slew, 34.6 ps
+# short on this extraction after the swaps (-19.1 ps at sign-off).
 alu_route_eco_settings = POST_DETAIL_ROUTE_TCL=$(alu_flow)/route_eco.tcl $(alu_eco_settings) \
-	ECO_ROUTE_HOLD_MARGIN=3 ECO_ROUTE_SETUP_MARGIN=0 ECO_ROUTE_CLOCK_SPAN=30 ECO_ROUTE_CLOCK_SLEW=50
+	ECO_ROUTE_HOLD_MARGIN=3 ECO_ROUTE_SETUP_MARGIN=0 ECO_ROUTE_CLOCK_SPAN=30 ECO_ROUTE_CLOCK_SLEW=50 \
+	ECO_ROUTE_SETUP_GUARD=5 ECO_ROUTE_SETUP_ROUNDS=8 ECO_ROUTE_REPEATER_REACH=60 \
+	ECO_ROUTE_REPEATER_CELLS='BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL'
 alu_route_inputs = $(alu_flow)/route.mk $(alu_flow)/route_eco.tcl $(alu_root)/flow/eco_route.tcl $(alu_eco_inputs)
 $(eval $(call alu_stage_hash,route,$(alu_route_inputs),grt,$(alu_route_cores) $(alu_route_eco_settings)))
 $(eval $(call alu_stage_hash,eco,$(alu_eco_inputs),route,$(alu_eco_settings)))
