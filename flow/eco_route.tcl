@@ -233,6 +233,47 @@ proc warm_up {pin master} {
   set warm 1
 }
 
+# the worst slew at any corner on the load pins of a net
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [pin_of $iterm] slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# the driving cells of the signal nets over their slew limit, by name
+proc slew_drivers {} {
+  set slew_drivers {}
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  foreach line [split $report \n] {
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> name]} {
+      utl::error FLW 898 "eco route: slew report line not understood: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set slew_drivers [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  return $slew_drivers
+}
+
 proc unrepeat {record} {
   lassign $record cell new_net net moved
   foreach iterm $moved {
@@ -725,31 +766,7 @@ if {$step in {repair session}} {
   # slew: larger drivers on the signal nets over their limit
   # Clock nets are left to the tree. A move is kept only if the count of
   # slew violations falls and no timing figure gets worse.
-  set slew_drivers {}
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set report [sta::redirect_string_end]
-  foreach line [split $report \n] {
-    if {![string match "*(VIOLATED)*" $line]} {
-      continue
-    }
-    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> name]} {
-      utl::error FLW 898 "eco route: slew report line not understood: $line"
-    }
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-      continue
-    }
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set slew_drivers [[$iterm getInst] getName] 1
-      }
-    }
-  }
+  set slew_drivers [eco_route::slew_drivers]
   utl::info FLW 899 "eco route: [sta::max_slew_violation_count] slew violations, [dict size $slew_drivers] drivers to try"
   foreach name [dict keys $slew_drivers] {
     for {set round 1} {$round <= $rounds} {incr round} {
@@ -786,6 +803,81 @@ if {$step in {repair session}} {
       utl::info FLW 899 "eco route: slew $name $master -> $best, violations $before -> $best_count"
     }
   }
+  # slew: a repeater halfway to the far loads of a net still over its limit
+  # The fifth pass's slew misses were long nets across the north strip
+  # whose routed slew read about 1.9 times the placement estimate
+  # (runs/top-08-route.rst), so the estimate cannot show the miss. A
+  # repeater is kept where the far loads are over ECO_ROUTE_REPEATER_REACH
+  # um from the driver, the estimated worst slew on the net's loads falls
+  # by a fifth against the same estimate without it, and no timing figure
+  # or electrical count gets worse.
+  set slew_repeated 0
+  if {$reach > 0} {
+    foreach name [dict keys [eco_route::slew_drivers]] {
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+      }
+      set driver_iterm ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set driver_iterm $iterm
+        }
+      }
+      if {$driver_iterm eq "" || [llength [[$driver_iterm getNet] getBTerms]]} {
+        continue
+      }
+      set net [$driver_iterm getNet]
+      set from [eco_route::location $driver_iterm]
+      set far ""
+      set far_distance 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set distance [eco_route::distance $from [eco_route::location $iterm]]
+          if {$distance > $far_distance} {
+            set far $iterm
+            set far_distance $distance
+          }
+        }
+      }
+      if {$far eq "" || $far_distance < $reach} {
+        continue
+      }
+      set driver [get_full_name [eco_route::pin_of $driver_iterm]]
+      set load [get_full_name [eco_route::pin_of $far]]
+      eco_route::warm_up $load [lindex $repeater_cells 0]
+      eco_route::estimate [list [get_pins $driver]]
+      set current [eco_route::measure]
+      set base [eco_route::load_slew $net]
+      set best ""
+      set best_slew [expr {0.8 * $base}]
+      foreach master $repeater_cells {
+        set record [eco_route::repeat $driver $load $master $reach]
+        if {$record eq ""} {
+          break
+        }
+        set after [expr {max([eco_route::load_slew $net], [eco_route::load_slew [lindex $record 1]])}]
+        set found [eco_route::worse $current [eco_route::measure]]
+        eco_route::unrepeat $record
+        if {![llength $found] && $after < $best_slew} {
+          set best $master
+          set best_slew $after
+        }
+      }
+      if {$best eq ""} {
+        utl::info FLW 903 "eco route: slew net [$net getName] ([format %.0f $far_distance] um), no repeater without loss elsewhere"
+        set current [eco_route::measure]
+        continue
+      }
+      set record [eco_route::repeat $driver $load $best $reach]
+      set current [eco_route::measure]
+      lappend repeaters [lindex $record 0]
+      incr slew_repeated
+      eco_record [list added [[lindex $record 0] getName] $best $load]
+      utl::info FLW 903 "eco route: slew net [$net getName] ([format %.0f $far_distance] um) gets [[lindex $record 0] getName] $best for [llength [lindex $record 3]] loads, estimated load slew [eco_route::ps $base] -> [eco_route::ps $best_slew] ps"
+    }
+  }
+  utl::info FLW 903 "eco route: $slew_repeated repeaters on slew nets"
   eco_record [list slew [sta::max_slew_violation_count]]
 
   dict for {name master} $original_masters {

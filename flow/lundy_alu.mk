@@ -217,7 +217,10 @@ alu_eco_inputs = $(alu_flow)/eco_extract.tcl $(alu_flow)/eco_clock.tcl $(alu_flo
 # Setup is repaired to 5 ps over 0 at SS, with repeaters on stages over
 # 60 um: the fifth pass's two misses were ld_valid's stages across the
 # north strip, wire delay of up to 119 ps a stage at little slew, 34.6 ps
-# short on this extraction after the swaps (-19.1 ps at sign-off).
+# short on this extraction after the swaps (-19.1 ps at sign-off). Nets
+# still over the slew limit get a repeater halfway to their far loads where
+# those are over 60 um away (38 pins at SS in the fifth pass, long nets
+# across the north strip).
 alu_route_eco_settings = POST_DETAIL_ROUTE_TCL=$(alu_flow)/route_eco.tcl $(alu_eco_settings) \
 	ECO_ROUTE_HOLD_MARGIN=3 ECO_ROUTE_SETUP_MARGIN=0 ECO_ROUTE_CLOCK_SPAN=30 ECO_ROUTE_CLOCK_SLEW=50 \
 	ECO_ROUTE_SETUP_GUARD=5 ECO_ROUTE_SETUP_ROUNDS=8 ECO_ROUTE_REPEATER_REACH=60 \
