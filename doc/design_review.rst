@@ -53,12 +53,14 @@ First review
        hold padding.
      - Every top ``clk`` flop is clocked at one latency, equal to the
        arrival at the flops inside the tiles.
-     - The top's full sign-off run (clocks check) on the routed fifth
-       pass: all 2,196 port registers lie within 53.3 ps of the mean at SS,
-       TT and FF, the worst 42.9 ps at SS, after the late leaves were
-       re-parented and the tile chains moved to the clock pin
-       (``runs/top-08-route.rst``). In the fourth pass three chain-end
-       registers sat 173 ps late (``runs/top-07-route.rst``). Met.
+     - The top's sign-off clocks check on the routed sixth pass: all
+       2,196 port registers lie within 53.3 ps of the mean, the worst
+       41.9 ps at SS, 37.0 ps at TT and 32.0 ps at FF, with the clock
+       leaves split in the routing session (``runs/top-09-route.rst``). The
+       fifth pass was within it too (42.9 ps at SS,
+       ``runs/top-08-route.rst``); in the fourth three chain-end registers
+       sat 173 ps late (``runs/top-07-route.rst``). Met. The closure
+       issue's aim of 35 ps is not reached at SS and TT.
    * - R4
      - medium
      - A window of plus or minus 30 ps at the top-to-tile boundary gave
@@ -70,12 +72,15 @@ First review
        ``set_driving_cell``, one corner per session. The tile's own hold
        now covers a top register clocked up to 53.3 ps either way
        (``doc/clocking.rst``).
-     - Flat timing at FF in both modes on the final netlists of the fourth
-       pass (``runs/flat-03-top-07.rst``), and the hold-buffer count in
-       ``runs/top-07-route.rst`` (5,211 at the tree, 506 at global route).
-       Hold inside 15 of the 16 tiles is +7.5 ps flat, as in the tile
-       alone; inside ``u_tile_7``, clocked 68 ps after the top's mean at FF,
-       it is -26.3 ps (133 endpoints). Open.
+     - ``make check-flat`` on the routed sixth pass and the recovered tile
+       (``runs/flat-05-top-09.rst``): setup and hold met at SS and FF in
+       both modes, flat hold +7.28 ps at SS and +2.21 ps at FF, setup
+       +2.12 ps at SS (5.35 ps under the top alone). The tile's registers
+       are clocked 5.8 ps (SS) and 7.7 ps (FF) after the top's mean. The
+       hold buffers were 416 at the tree and 7 at global route
+       (``runs/top-08-route.rst``), 5,211 and 506 in the fourth pass, whose
+       flat run read -26.3 ps inside ``u_tile_7``
+       (``runs/flat-03-top-07.rst``). Met.
    * - R5
      - medium
      - A credit count fixed at 8 overflowed a shallower receiver, and a

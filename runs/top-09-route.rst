@@ -4,7 +4,7 @@ Top: sixth pass, ECO inside the routing session
 The sixth pass starts from the global route of the fifth
 (``runs/top-08-route.rst``), whose clock tree, hold buffers and global
 routes it keeps. It changes the route stage and the final stage only, with
-the flow of ``fc9e134`` and ``608f54a``.
+the flow of ``fc9e134`` and ``608f54a`` (first and second runs) and of ``8029341`` (third run).
 
 Cause
 -----
@@ -89,19 +89,108 @@ decisions before the session had to land at 04:31::
     [INFO FLW-0883] eco route: setup  -34.6 -> inf ps, u_load_return/place9018 BUFx5_ASAP7_75t_SL -> BUFx6f_ASAP7_75t_SL
 
 Eight leaves were split, the five over the limit in the fifth pass among
-them, into 21 buffers, and 41 delay cells went to the 45 hold endpoints
+them, into 23 buffers (the first version of this record said 21, a miscount of the lines above), and 41 delay cells went to the 45 hold endpoints
 under 3 ps that the splits left (four are output ports, which the repair
 leaves alone). The setup repair was still running on the two clock-gate
 enables when the session landed, so the incremental route has not run and
 the stage has no result. Its line above shows a fault: the endpoint's name
 is empty and its slack after the move reads as infinite, so the repair
-judges the move on the other figures alone. It is not fixed yet.
+judges the move on the other figures alone. It was fixed before the third
+run.
 
-Not done
---------
+Third run
+---------
 
-The second run was stopped with the session. Nothing after the route
-stage ran: no eco stage, final stage, leakage recovery or sign-off on the
-sixth pass, and no figure of the pass can be compared with the fifth yet.
-Because the stage did not finish, the next make runs the whole route stage
-again (about 2 h 15 min at 14 threads, then the ECO).
+Before the third run the in-session ECO got three changes (``ee0884c``,
+``03d24e5``, ``8029341``):
+
+- The setup repair kept the endpoint's name. In the second run the loop
+  over the path's drivers overwrote it with the last driver pin, which
+  for ``ld_valid`` is a port, so the endpoint read as empty with an
+  infinite slack and the move was judged on the other figures alone.
+- Each setup round reads the endpoint's worst path again and may, besides
+  resizing a cell, put a repeater halfway along a stage longer than 60 um
+  (``BUFx12f`` or ``BUFx6f``, SLVT), with the loads of the stage's net
+  that lie nearer its far end than its driver. The fifth pass's two setup
+  misses were ``ld_valid``'s stages across the north strip, 69 to 119 ps
+  each at under 42 ps of slew: wire delay, which resizing the drivers
+  gains little of. The trial estimates the stage's nets from placement and
+  reads its gain against the same estimate without the repeater. The repair
+  aims at 5 ps over 0 at SS, in up to 8 rounds.
+- A net still over its slew limit after the driver resizing gets a
+  repeater halfway to its far loads where they are over 60 um from the
+  driver, kept if the estimated slew on the net's loads falls by a fifth
+  and no other figure gets worse. The fifth pass's 38 slew pins at SS were
+  long nets of the north strip whose routed slew read about 1.9 times the
+  placement estimate, so the estimate alone cannot show the miss.
+
+On ``gcd`` the setup part made 1,054 repeater trials and kept none (its
+stages are under 15 um), and with the slew limit forced to 18 ps the slew
+part kept 7 repeaters; both routed to 0 violations in the session. Two
+faults were found on the way and fixed: the timer lists a path's pins from
+the endpoint back, and estimating a net before the session's first
+inserted cell crashed the estimator (computeAverageCutResistance), so one
+buffer is inserted and removed first.
+
+The route repeated the earlier runs' (13,296 violations after the first
+iteration, 0 after the last, 1 h 52 min at 14 threads). The in-session ECO
+then made these decisions in 255 s of timing work::
+
+    [INFO FLW-0853] route eco: 180 threshold-voltage swaps applied
+    [INFO FLW-0900] eco route: 9 clock leaves with a sink over 50 ps
+    [INFO FLW-0900] eco route: clock leaf clk_skew_3449518 (138.4 ps, 13 sinks over 93 um) split among 4 BUFx12f_ASAP7_75t_SL
+    [INFO FLW-0876] eco route: 45 hold endpoints under 3 ps at fast, 2 setup endpoints under 0 ps at slow
+    [INFO FLW-0883] eco route: setup round 1 u_load_return/g_lane[15].u_lane_gate/u_icg/ENA -34.6 -> 27.7 ps, u_load_return/eco_setup_916273 BUFx12f_ASAP7_75t_SL between u_load_return/wire9129/Y and u_load_return/place9016/A (2 loads)
+    [INFO FLW-0899] eco route: 38 slew violations, 21 drivers to try
+    [INFO FLW-0903] eco route: slew net u_handshake/net8429 (176 um) gets u_handshake/eco_setup_1216276 BUFx6f_ASAP7_75t_SL for 1 loads, estimated load slew 410.4 -> 101.0 ps
+    [INFO FLW-0903] eco route: 7 repeaters on slew nets
+    [INFO FLW-0884] eco route: 41 delay cells and 8 repeaters added (8 repeater trials), 14 cells resized, 0 swapped to another threshold voltage
+    [INFO FLW-0885] eco route: 157 nets to route again
+
+The same eight clock leaves were split into 23 buffers and the same 41
+delay cells placed as in the second run. One repeater on ``ld_valid``'s
+stage from ``wire9129`` to ``place9016`` took the lane 15 gate's enable
+from -34.6 to +27.7 ps on the estimate, and the lane 14 gate's enable
+met with it. Driver resizing took the slew violations from 38 to 7 and
+a repeater on each of the last seven nets (140 to 198 um) took their
+estimated load slew to between 68 and 111 ps.
+
+The detailed route after the ECO is not incremental: in the session the
+router read all 284,790 guides again and routed every net: 6,868
+violations after its first iteration (13,296 in the first route), 633,
+333, 4, 1, 1 and 0 after the next six, in 1 h 06 min (3,949 s) against
+1 h 52 min for the first route. The stage took 3 h 19 min in all. Since
+every net is routed again, the ECO's decisions, taken on the first route's
+extraction, meet nets that are routed afresh; this is what the slew
+figures below show.
+
+Swaps after the route stage and the final stage
+------------------------------------------------
+
+The eco stage (``eco_clock.tcl``, ``eco.tcl`` on the stage's extraction)
+then swapped 5 clock cells for the port-register groups (mean arrival of
+the 4,359 ``clk`` registers 793.8 to 794.1 ps at SS) and 24 cells for hold
+and setup::
+
+    [INFO FLW-0960] hold eco: 9 endpoints miss hold, worst 7.3 ps at SS, -7.1 ps at FF
+    [INFO FLW-0963] hold eco: 24 swaps kept, 0 undone (), 0 cells skipped; setup SS WNS -9.5 -> -8.3 ps, TNS -17.8 -> -8.3 ps; setup FF WNS 163.6 -> 163.6 ps, TNS 0.0 -> 0.0 ps; hold SS WNS 7.3 -> 7.3 ps, TNS 0.0 -> 0.0 ps; hold FF WNS -7.1 -> 2.2 ps, TNS -16.3 -> 0.0 ps
+
+The final stage recovered leakage on the filled database, with the check
+budget of 36 and 14 timing checks::
+
+    [INFO FLW-0930] vt recovery of 27192 cells: SLVT 5416 (19.9%) -> 5157 (19.0%), LVT 9949 (36.6%) -> 9707 (35.7%), RVT 11827 (43.5%) -> 12328 (45.3%), 501 swaps kept, 1613 undone (failed checks: hold fast 20), 2 cells skipped, 36 timing checks, setup slow WNS -8.3 -> -8.3 ps TNS -8.3 -> -8.3 ps, hold slow WNS 7.3 -> 7.3 ps TNS 0.0 -> 0.0 ps, hold fast WNS 2.2 -> 2.2 ps TNS 0.0 -> 0.0 ps
+    [INFO FLW-0930] vt recovery of 27192 cells: SLVT 5157 (19.0%) -> 5071 (18.6%), LVT 9707 (35.7%) -> 9793 (36.0%), RVT 12328 (45.3%) -> 12328 (45.3%), 86 swaps kept, 343 undone (failed checks: hold fast 8), 1 cells skipped, 36 timing checks ...
+    [INFO FLW-0999] leakage check, mode func: no new violation at slow, typical, fast after 587 swaps
+    [INFO FLW-0999] leakage check, mode shift: no new violation at slow, typical, fast after 587 swaps
+
+587 cells moved, the top's own leakage at TT went from 121.05 to 118.41 uW
+(-2.2%, tiles left out) and its mix to 18.6% SLVT and 45.3% RVT
+(``doc/vt_report.rst``). As on the fifth pass's copy, most batches were
+undone on hold at FF, whose worst endpoint sits at 2.2 ps after the
+repair, and the budget of checks ran out before the cells with most room.
+The final stage's own report (``6_final_top.rpt``) reads setup -8.3 ps at
+SS on the lane 15 gate's enable, hold +7.3 ps at SS and +2.2 ps at FF, 27
+slew violations and 29,140 standard cells.
+
+The layout picture ``runs/lundy_alu_routed.png`` is of this pass's
+``6_final.gds`` (``tools/layout_picture.py``, M1 to M7).
