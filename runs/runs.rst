@@ -179,12 +179,12 @@ worst hold slack at that stage, area is the placed cell area without fill.
      - 0
      - 3,864 um2 of own cells, 468.5 mm of wire
    * - ``top-09-route``
-     - ``608f54a``
-     - sixth pass from the fifth's global route: ECO inside the routing session
-     - route stage stopped twice (a port in the setup repair, then the session's end); no result
-     - not judged
-     - not judged
-     - not judged
-     - 0 before the ECO
+     - ``8029341``
+     - sixth pass from the fifth's global route: ECO inside the routing session (clock leaves split, delay cells, repeaters), leakage recovery
+     - routed, GDS, sign-off run (SIGNOFF OPEN on electrical slew alone; 28 checks pass); two earlier runs stopped (a port in the setup repair, then a session's end)
+     - +7.5 ps (sign-off, SS; -8.3 ps in the flow's report)
      - 0
-     - not judged
+     - +7.3 ps (SS), +0.5 ps (FF)
+     - 0
+     - 0
+     - 3,931 um2 of own cells (29,140 cells)

@@ -194,3 +194,89 @@ slew violations and 29,140 standard cells.
 
 The layout picture ``runs/lundy_alu_routed.png`` is of this pass's
 ``6_final.gds`` (``tools/layout_picture.py``, M1 to M7).
+
+Sign-off
+--------
+
+``signoff run signoff/lundy_alu.toml -j 10 --record`` (signoff 1.6d, both
+modes) on the final database with the recovered tile's GDS merged, after
+the pending rows of setup, hold and clock slew had been taken out (a run of
+the slack and clocks checks alone had failed on them as rows with nothing
+under them)::
+
+    OPEN  electrical   7 of 13 items passed, 120 s
+            fail slew/func/SS: 20 pins over; worst u_broadcast/place7529/A 0.3814 ns (at most 0.32), u_const_store/g_entry[5].value[32]$_DFF_P_/D 0.3359 ns (at most 0.32)
+            fail slew/func/TT: 1 pins over; worst u_broadcast/place7529/A 0.3562 ns (at most 0.32)
+            fail slew/func/FF: 9 pins over; worst u_broadcast/place7529/A 0.3446 ns (at most 0.32), u_perf_counters/_1511_/B 0.3271 ns (at most 0.32)
+    PASS  slack        30 of 30 items passed, 126 s
+    PASS  clocks       16 of 16 items passed, 679 s
+    PASS  lvs          7 of 7 items passed, 869 s
+    PASS  drc          3 of 3 items passed, 3275 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: ... cell_area_um2=3874.6 wire_length_um=4.6905e+05 power_mw=121.76 period_ns=1.0667 setup_slack_ns=0.007467 hold_slack_ns=0.000512 ...
+    SIGNOFF OPEN lundy_alu (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The reason text of the electrical row in that run's report says the ECO
+took the slew pins "from 38 to 0"; that was corrected in
+``signoff/pending`` while the run went on, since the session measured 38
+to 7 by resizing and then placed seven repeaters without a count of its
+own.
+
+The setup worst is the lane 15 gate's enable at +7.5 ps, where the flow's
+own report read -8.3 ps (the same 15 to 16 ps between the two extractions
+as in the fifth pass). Hold at FF is +0.5 ps, on ``iss_bundle[49]`` to its
+port register. The project's checks on this database pass: scan shift (88
+chains, 4,526 scan flops), the reset X-check, the Vt mix, the floorplan
+check on ``6_final`` and the IR sum (VDD 0.353% + 1.189% = 1.542%, VSS
+0.229% + 1.171% = 1.399%). ``make check-flat`` passes
+(``runs/flat-05-top-09.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fifth pass (``top-08-route``)
+     - Sixth pass
+   * - setup, SS
+     - -19.1 ps, 2 endpoints
+     - +7.5 ps
+   * - hold, SS / TT / FF
+     - -12.9 / -15.7 / -19.9 ps, 1 endpoint
+     - +7.3 / +3.0 / +0.5 ps
+   * - hold buffers before routing, cells added after routing
+     - 423, none (Vt swaps only)
+     - 423, then 41 delay cells, 23 clock buffers and 8 repeaters
+   * - port-register skew, SS / TT / FF
+     - 42.9 ps at SS, within 53.3 ps
+     - 41.9 / 37.0 / 32.0 ps
+   * - clock slew, TT
+     - 136.5 ps, 62 pins
+     - 52.0 ps, 0 pins over
+   * - slew, SS / TT / FF
+     - 38 pins at SS, worst 410 ps
+     - 20 / 1 / 9 pins, worst 381.4 ps
+   * - flat timing
+     - FAIL (the top's own misses)
+     - PASS
+   * - Vt mix, TT leakage of the top's cells
+     - 19.9% SLVT, 43.4% RVT, 120.01 uW (not recovered)
+     - 18.6% SLVT, 45.3% RVT, 121.05 to 118.41 uW
+   * - power (workload, TT)
+     - 121.6 mW
+     - 121.8 mW
+   * - DRC, LVS, router violations
+     - 0, clean, 0
+     - 0, clean, 0
+   * - sign-off
+     - FAIL on record; slack, clocks, electrical open
+     - OPEN on electrical slew alone
+
+Not done
+--------
+
+Slew is the top's last open class. Its nets were mended on the first
+route's extraction, but the session's route routes every net again, so a
+fix must hold on a fresh route: a planned repeater chain along the north
+strip before routing, or slew margin in the in-session repair. The
+hand-off views of this pass were built after this record's sign-off
+(``make handoff``); release 1.0 was not made.

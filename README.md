@@ -9,7 +9,7 @@ FMAs and 16 transcendentals per cycle. Each lane is a tile (`lundy_tile`)
 with a flip-flop register file and three swizzle crossbars. The top
 (`lundy_alu`) decodes and broadcasts the bundle, holds a 16-entry constant
 store, schedules the shared write port, registers every port and serves
-AHB-Lite. The design is not signed off.
+AHB-Lite. The design is not signed off: the top's electrical slew is open.
 
 ![The placed top: sixteen tiles in one row, broadcast groups and constant store in the north strip](runs/lundy_alu_placed.png)
 
@@ -29,45 +29,49 @@ figures are from `signoff` 1.6d with extracted parasitics.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 937.5 MHz | tile: +17.9 ps setup after leakage recovery, +7.6 ps hold at sign-off (PASS); top: -19.1 ps setup on two clock-gate enables, hold -19.9 ps at FF on one scan-shift endpoint | `runs/tile-09-leakage.rst`, `runs/top-08-route.rst` |
+| Core clock, SS 0.63 V 100 C | 937.5 MHz | tile: +17.9 ps setup after leakage recovery, +7.6 ps hold at sign-off (PASS); top: +7.5 ps setup at SS, hold +7.3 / +3.0 / +0.5 ps at SS / TT / FF at sign-off (slack PASS) | `runs/tile-09-leakage.rst`, `runs/top-09-route.rst` |
 | Sustained issue | 1 bundle per cycle | 1000 bundles per 1000 cycles | `lundy_alu_tb` workload run, `signoff` goals |
 | FMA latency, issue to register write | at most 11 cycles | 9 | `lundy_alu_tb` latency run |
 | Transcendental latency | at most 16 cycles | 11 | `lundy_alu_tb` latency run |
 | Tile size | about 24,000 cells | 30,046 cells at synthesis, `NUM_REGS` = 12 | `runs/tile-08-port-hold.rst` |
-| Top's own size | about 14,000 cells | 15,365 cells at synthesis; 27,120 after the clock tree and repair, 423 of them hold buffers | `runs/top-08-route.rst` |
+| Top's own size | about 14,000 cells | 15,365 cells at synthesis; 29,140 routed, with 423 hold buffers before routing and 41 delay cells, 23 clock buffers and 8 repeaters added in the routing session | `runs/top-08-route.rst`, `runs/top-09-route.rst` |
 | Outline | 6:1 | 996.300 x 166.050 um, ratio 6.0000 | `runs/top-07-route.rst` |
 | Tile utilization, routed | 52% (50 to 54%) | 52.9% | `runs/tile-08-port-hold.rst` |
 | Channels | at most 10 um | 4.050 um | `runs/top-07-route.rst` |
 | Scan chains | at most 800 flops | tile 549 to 551; top 620 to 624 on seven `clk` chains and 167 on `hclk` | `runs/tile-08-port-hold.rst`, `runs/top-07-route.rst` |
 | Tile clock tree | below 180 ps at SS, skew below 30 ps | SS view 133.9 to 179.4 ps, registers' skew 24.9 ps | `runs/tile-08-port-hold.rst` |
-| Port-register skew | 53.3 ps | tile 8.2 ps; top within 53.3 ps at SS, TT and FF (sign-off item passes) | `runs/tile-08-port-hold.rst`, `runs/top-08-route.rst` |
+| Port-register skew | 53.3 ps | tile 8.2 ps; top 41.9 / 37.0 / 32.0 ps at SS / TT / FF (sign-off item passes; the closure issue's aim of 35 ps is missed at SS and TT) | `runs/tile-08-port-hold.rst`, `runs/top-09-route.rst` |
 | Transcendental accuracy | 1 ulp (SIN, COS: or 2^-12) | worst 0.6327 ulp where above 2^-12 | `runs/xcu_accuracy.txt` |
-| Vt mix | SLVT at most 35%, RVT at least 30% | recovered tile 5.7% SLVT, 81.9% RVT; routed top 19.9% SLVT, 43.4% RVT (17.2% and 47.5% after a recovery trial on a copy) | `runs/tile-09-leakage.rst`, `runs/top-08-route.rst` |
-| Leakage at TT | recovered, reported per level | tile 118.07 uW before and 59.20 uW after recovery; top's own cells 120.01 uW, 113.27 uW on the trial copy | `runs/tile-09-leakage.rst`, `runs/top-08-route.rst`, `doc/vt_report.rst` |
-| Static IR drop | 2% per rail (tile 0.6%, top 1.4%) | tile 0.353% (VDD), 0.229% (VSS); top 1.240%, 1.221%; sum 1.593% and 1.450% | `runs/tile-08-port-hold.rst`, `runs/top-07-route.rst` |
+| Vt mix | SLVT at most 35%, RVT at least 30% | recovered tile 5.7% SLVT, 81.9% RVT; recovered top 18.6% SLVT, 45.3% RVT | `runs/tile-09-leakage.rst`, `runs/top-09-route.rst`, `doc/vt_report.rst` |
+| Leakage at TT | recovered, reported per level | tile 118.07 uW before and 59.20 uW after recovery; top's own cells 121.05 uW before and 118.41 uW after (-2.2%, held back by hold at FF and the check budget) | `runs/tile-09-leakage.rst`, `runs/top-09-route.rst`, `doc/vt_report.rst` |
+| Static IR drop | 2% per rail (tile 0.6%, top 1.4%) | tile 0.353% (VDD), 0.229% (VSS); top 1.189%, 1.171%; sum 1.542% and 1.399% | `runs/tile-08-port-hold.rst`, `runs/top-09-route.rst` |
 | Die area goal | at most 166,000 um2 | 165,435.6 um2 | `runs/top-07-route.rst` |
-| Flat timing | the same targets | fifth pass: every flat miss is the top's own (setup -24.65 ps at SS on the lane 15 clock-gate enable, hold -19.94 ps at FF on one scan input); hold inside the tiles meets | `runs/flat-04-top-08.rst` |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 checks, recovered database); top: SIGNOFF FAIL only on `record` (power 121.63 mW against the fourth pass's recorded 125.14 mW, not re-recorded yet), slack, clocks and electrical OPEN on their pending rows, DRC and every other check passes | `runs/tile-09-leakage.rst`, `runs/top-08-route.rst` |
+| Flat timing | the same targets | sixth pass: PASS at SS and FF in both modes, setup +2.12 ps at SS, hold +7.28 ps at SS and +2.21 ps at FF | `runs/flat-05-top-09.rst` |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 checks, recovered database); top: SIGNOFF OPEN on electrical slew alone (20 pins at SS, worst 381.4 ps against 320 ps), 28 checks pass, DRC and LVS clean | `runs/tile-09-leakage.rst`, `runs/top-09-route.rst` |
 
 ## Status
 
 The tile's figures are from the flow of commit `582d183`
-(`runs/tile-09-leakage.rst`), the top's from its fifth pass with the flow of
-`324c255` (`runs/top-08-route.rst`), and flat timing from
-`runs/flat-04-top-08.rst`. The design is not signed off: the tile passes,
-the top does not.
+(`runs/tile-09-leakage.rst`), the top's from its sixth pass with the flow of
+`8029341` (`runs/top-09-route.rst`), and flat timing from
+`runs/flat-05-top-09.rst`. The design is not signed off: the tile passes;
+the top passes every check but electrical slew, which stays open.
 
-A sixth top pass was started from the fifth's global route
-(`runs/top-09-route.rst`). Its route stage ends with an ECO inside the
-router's session (`flow/lundy_alu/route_eco.tcl`, `flow/eco_route.tcl`):
-the post-route swaps, delay cells for hold, larger cells for setup and
-slew, and split clock leaves, routed incrementally while the router still
-holds its state. The first run stopped in the setup repair on an input
-port. The second split the five long clock leaves and gave the hold
-endpoints their delay cells, and was still in its setup repair when the
-session ended, so the pass has no result and no figure of it is claimed.
-The top's final stage recovers leakage again. The build's top database is
-the fifth pass's until the sixth pass's route stage finishes.
+The sixth top pass kept the fifth's global route and ended its route stage
+with an ECO inside the router's session (`flow/lundy_alu/route_eco.tcl`,
+`flow/eco_route.tcl`): eight long clock leaves split into 23 buffers, 41
+delay cells on the hold endpoints under 3 ps at FF, one repeater on
+`ld_valid`'s long stage to the load-return gates, larger drivers and seven
+repeaters on the nets over the slew limit, then routed again in the same
+session to 0 violations. The router in that session routes every net
+again, not just the changed ones.
+
+The top's sign-off on that pass (`signoff run --record`, figures in
+`runs/signoff.csv`) ends SIGNOFF OPEN on electrical slew alone, with 28
+checks passed: setup +7.5 ps at SS, hold +7.3, +3.0 and +0.5 ps at SS, TT
+and FF, clock slew 52.0 ps at TT, port-register skew 41.9, 37.0 and 32.0 ps,
+DRC clean, LVS clean, IR 1.189% and 1.171% (sum with the tile 1.542% and
+1.399%), workload power 121.8 mW.
 
 Closed: the specification and review table (case D1 fixed in the RTL by a
 sequence bit on the AHB crossing, with a directed test), the reference
@@ -78,38 +82,36 @@ fourth, a high counter bit, reached by a unit bench of the counters,
 `make check-counters`), constraints for both modes at both levels, the tile
 signed off (SIGNOFF PASS) after leakage recovery, with views that the
 recovery leaves unchanged, the project's scan, reset, Vt and floorplan
-checks on the routed tile (all pass), the top routed to GDS with no router
-violation and its port-register skew within 53.3 ps at every corner, hold
-inside the tiles in flat timing, LVS clean at both levels as far as the kit
-allows, the IR sum across the levels, and `make handoff`, whose views built
-from the fifth pass and passed the read-back check at both levels (top:
-2,485 ports, 22,512 arcs, worst 0.0002%).
+checks on the routed tile and on the routed sixth top pass (all pass), the
+top's setup, hold, clock slew and port-register skew at sign-off, flat
+timing across the hierarchy (`make check-flat` passes), leakage recovery at
+both levels with the mix held, LVS clean at both levels as far as the kit
+allows, and the IR sum across the levels.
 
-Open at the top, each with its row in `signoff/pending` (fifth-pass
-figures):
+Open at the top, with its row in `signoff/pending`:
 
-- setup at SS on two clock-gate enables (`ld_valid` to the lane 15 and 14
-  load-return gates, -19.1 ps);
-- hold at FF on one scan-shift endpoint (-19.9 ps, `u_issue/credit[3]` to
-  `u_const_store/g_entry[1].value[12]`);
-- clock slew at TT (62 pins, 136.5 ps) on five leaves of 62 to 115 um
-  behind the boundary balance's delay chains;
-- slew at SS on 38 pins of long nets across the north strip;
-- flat timing, which fails on the same top misses.
+- slew at SS on 20 pins (1 at TT, 9 at FF) of long nets across the north
+  strip, worst 381.4 ps at `u_broadcast/place7529/A` against 320 ps. The
+  in-session ECO mended the first route's 38 pins, but its route of every
+  net again moved them (`runs/top-09-route.rst`).
 
 Weaknesses found and not yet fixed: the top's Liberty from `make handoff`
-gives a `max_clock_tree_path` for `clk` below its `min_clock_tree_path`
-(468.8 against 504.7 ps at FF), and `tools/check_views.tcl` compares setup,
-hold and output arcs but not the clock-tree arcs, so it cannot see that.
-The hand-off's Liberty carries no derate, and its outputs have the late
-clock-to-output table only (`doc/integration.rst`). The in-session setup
-repair printed an empty endpoint name with an infinite slack after its
-move, so it judged that move on the other figures alone
-(`runs/top-09-route.rst`).
+gave a `max_clock_tree_path` for `clk` below its `min_clock_tree_path`
+(468.8 against 504.7 ps at FF, fifth pass), and `tools/check_views.tcl`
+compares setup, hold and output arcs but not the clock-tree arcs, so it
+cannot see that. The hand-off's Liberty carries no derate, and its outputs
+have the late clock-to-output table only (`doc/integration.rst`). The
+in-session ECO judges its changes on the first route's extraction with
+placement estimates on the changed nets, and the route after it routes
+every net again, so its slew repair did not hold. Hold at FF is met by
+0.5 ps at sign-off (`iss_bundle[49]` to its port register).
 
-Not done: the top's own checks on a routed pass since the fourth, the Vt
-report's top figures (the top has not been recovered in the flow yet), and
-release 1.0.
+`make handoff` was run on the sixth pass after its sign-off (log of the
+run in the closing note); the read-back check on the fifth pass passed at
+both levels (top: 2,485 ports, 22,512 arcs, worst 0.0002%).
+
+Not done: release 1.0 (a clean checkout's `make signoff` runs the tile and
+both top route stages, longer than one session).
 
 ## Building
 
