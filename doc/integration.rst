@@ -10,25 +10,24 @@ and the execution rules are in :doc:`spec`, and the ports and registers in
 
 The macro is not signed off. The tile passes sign-off after its leakage
 recovery (``runs/tile-09-leakage.rst``). The top's figures are from its
-fifth pass (``runs/top-08-route.rst``), which ended SIGNOFF FAIL on the
-record check, with slack, clocks and electrical rules open. A sixth pass is
-being run with an ECO in the router's session and leakage recovery in the
-final stage, and it has no figures yet. Every timing, clock, IR, Vt and
-leakage figure of the top below is a fifth-pass figure and will be replaced
-with the sixth pass's once that pass is signed off. The outline, the pin
-map, the power pins and the keep-outs come from floorplan scripts that
-neither pass changes (``flow/lundy_alu/geometry.tcl``, ``pins.tcl`` and
-``pdn.tcl``), so they are expected to stand.
+sixth pass (``runs/top-09-route.rst``), which adds an ECO in the router's
+session and recovers leakage in the final stage. Its sign-off (signoff
+1.6d, ``build/signoff/lundy_alu/report.json``) ends OPEN: slack, clocks,
+IR, DRC and LVS pass, and the electrical check is open on signal slew
+(`Open items`_). Figures that are still the fifth pass's
+(``runs/top-08-route.rst``) are marked as such where they appear. The
+outline, the pin map, the power pins and the keep-outs come from floorplan
+scripts that neither pass changes (``flow/lundy_alu/geometry.tcl``,
+``pins.tcl`` and ``pdn.tcl``).
 
 Views
 -----
 
 ``make handoff`` writes the views into ``build/handoff``, with a
 ``MANIFEST`` that gives every file's SHA-256, its source and run, and each
-level's database and sign-off verdict. The views of the fifth pass exist
-only as a test build, because the hand-off also needs the top's figures in
-``doc/vt_report.rst``, and the fifth pass's top was not recovered in the
-flow.
+level's database and sign-off verdict. The views of the sixth pass are
+built, and their ``MANIFEST`` gives the top's verdict as OPEN and the
+tile's as PASS (``runs/top-09-route.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -67,22 +66,23 @@ flow.
      - ``doc/vt_report.rst``
      - the Vt mix and leakage of each level (`Vt mix and leakage`_)
 
-Sign-off extracts one set of parasitics for all three corners (80.86 pF of
-wire capacitance at each), so the three SPEF files of a level are
-identical.
+Sign-off extracts one set of parasitics for all three corners (80.85 pF of
+wire capacitance at each in the sixth pass), so the three SPEF files of a
+level are identical.
 
 ``tools/check_views.tcl`` reads the LEF and Liberty back in a fresh session,
-places the macro alone in a die of its own and times its ports. On the fifth
+places the macro alone in a die of its own and times its ports. On the sixth
 pass it found LEF and Liberty pins for all 2,485 ports, and its 22,512 arcs
-over the three corners differed by at most 0.0002% (on arcs over 1 ps)
-from the routed database timed the same way with sign-off's parasitics.
-Each hand-off SDC gives the same worst setup and hold slack on the routed
-database as the project's SDC at SS, TT and FF.
+over the three corners (7,504 at each) differed by at most 0.0001% (on arcs
+over 1 ps) from the routed database timed the same way with sign-off's
+parasitics. Each hand-off SDC gives the same worst setup and hold slack on
+the routed database as the project's SDC at SS, TT and FF
+(``runs/top-09-route.rst``).
 
-DRC and LVS of the fifth pass are clean as far as the kit's decks go
-(``runs/top-08-route.rst``). The DRC deck ran on 340 of the die's 1,700
-windows. LVS traces metal to pins only, because the kit has no LVS deck
-(``runs/top-04-route.rst``).
+DRC and LVS of the sixth pass are clean as far as the kit's decks go
+(``runs/top-09-route.rst``). The DRC deck ran 258 rules on
+340 of the die's 1,700 windows. LVS traces metal to pins only, because the
+kit has no LVS deck (``runs/top-04-route.rst``).
 
 Outline
 -------
@@ -90,7 +90,8 @@ Outline
 The macro is a 6:1 rectangle derived by ``flow/lundy_alu/geometry.tcl`` from
 the tile's view, the channels, the strips and the edge margin. The figures
 were read from the fifth pass's hand-off LEF and routed layout, and are the
-same as the fourth pass's.
+same as the fourth pass's. The sixth pass's sign-off gives the same die
+(996.3 x 166.05 um).
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +124,11 @@ wide and 0.240 um deep, and pins on M4 are 0.240 um deep and 0.024 um wide.
 Adjacent pins are never closer than 0.096 um.
 
 The positions below were read from the fifth pass's hand-off LEF and are
-the same as the fourth pass's. The east edge has no pins.
+the same as the fourth pass's. The sixth pass's LEF has the same 2,487
+pins, and the end pins of each group that were checked in it (``clk``,
+``hclk``, ``iss_valid``, ``iss_bundle[95]``, ``ld_lane_mask[0]`` and
+``[15]``, ``scan_in[87]`` and ``scan_out[87]``) are at the same positions.
+The east edge has no pins.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +241,7 @@ tiles' pins. Sign-off feeds each rail along every one of its M9 straps, so
 the figures assume that the GPU top level holds the whole length of every
 strap at the supply. The drop in the GPU top level's own grid, up to the
 straps, is outside the block's 2%. The drop is computed at the workload's
-power at TT (121.6 mW for the macro, ``runs/top-08-route.rst``).
+power at TT (121.8 mW for the macro in the sixth pass's sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -256,10 +261,12 @@ power at TT (121.6 mW for the macro, ``runs/top-08-route.rst``).
 
 The tile's figures are from the recovered tile's sign-off report
 (``build/signoff/lundy_tile/report.json``) and equal those of
-``runs/tile-08-port-hold.rst``. The top's are from the fifth pass's
-sign-off report (``build/signoff/lundy_alu/report.json``), in which both
-rails pass the top's 1.4%. No ``make check-ir`` is recorded for the fifth
-pass, so the sums were added by hand.
+``runs/tile-08-port-hold.rst``. The top's are from the sixth pass's
+sign-off report (``runs/top-09-route.rst``), in which both
+rails pass the top's 1.4% with the worst drop at ``u_tile_15`` (8.32 mV on
+VDD, 8.19 mV on VSS). They equal the fifth pass's. No ``make check-ir`` is
+found in the sixth pass's logs, so the sums were added by hand, and they
+equal those of ``runs/top-09-route.rst``.
 
 Keep-outs and routing layers
 ----------------------------
@@ -278,15 +285,15 @@ Keep-outs and routing layers
    * - supply pins
      - M9 (sign-off limit for supply pins)
 
-The routed layout of the fifth pass has signal wire on M2 to M7 and none on
-M8 or M9. Every layer from M1 to M9 is therefore taken inside the outline,
-and the GPU top level must treat the whole outline as a routing blockage on
-M1 to M9 except for its connections to the M9 straps. The abstract LEF
-carries this as obstructions on M1 to M9 from x = 0 to 995.232 um over the
-full height, which cover every shape of the macro and leave a 1.068 um strip
-along the east edge open. No placement halo is set by the block. Its rows
-stop 1.080 um inside the outline on every side, and the GPU top level
-chooses its own halo for access to the pins.
+The routed layout of the sixth pass has signal wire on M2 to M7 and none on
+M8 or M9 (sign-off's wire lengths). Every layer from M1 to M9 is therefore
+taken inside the outline, and the GPU top level must treat the whole outline
+as a routing blockage on M1 to M9 except for its connections to the M9
+straps. The abstract LEF carries this as obstructions on M1 to M9 from x = 0
+to 995.232 um over the full height, which cover every shape of the macro and
+leave a 1.068 um strip along the east edge open. No placement halo is set by
+the block. Its rows stop 1.080 um inside the outline on every side, and the
+GPU top level chooses its own halo for access to the pins.
 
 Clocks
 ------
@@ -315,11 +322,12 @@ that needs the core domain then ends with ERROR after 16 ``hclk`` cycles.
 
 The clock pins drive the block's own trees. The insertion delay below is
 the clock arrival at the registers, midway between early and late, counted
-from the edge at the pin, on the routed fifth pass with sign-off's
-extracted parasitics. The top's registers are from sign-off's timing
-reports (``build/signoff/lundy_alu/timing``), which give the same SS and FF
-figures as ``runs/flat-04-top-08.rst``. The tiles' registers are from
-``runs/flat-04-top-08.rst``, which timed SS and FF only. The top's own
+from the edge at the pin, on the routed sixth pass with sign-off's
+extracted parasitics. The SS and FF figures are from flat timing
+(``runs/flat-05-top-09.rst``), whose top means equal the final stage's
+report (``6_final_top.rpt``). The TT means of the top's registers are from
+the sixth pass's sign-off report (``runs/top-09-route.rst``),
+which gives no range. Flat timing timed SS and FF only. The top's own
 registers set the reference for the port budgets in `Port timing`_. The
 tiles' registers are listed because the block balances the top's registers
 to them.
@@ -333,23 +341,23 @@ to them.
      - Tile registers, mean (range)
    * - ``clk``
      - SS
-     - 793.8 ps (749.6 to 850.1 ps, 4,359 registers)
-     - 800.4 ps (760.4 to 826.6 ps, 44,000 registers)
+     - 794.1 ps (752.2 to 849.3 ps, 4,359 registers)
+     - 800.0 ps (760.1 to 826.1 ps, 44,000 registers)
    * - ``clk``
      - TT
-     - 633.2 ps (596.4 to 672.0 ps)
+     - 633.0 ps
      - not recorded
    * - ``clk``
      - FF
-     - 548.9 ps (516.6 to 582.4 ps)
-     - 556.3 ps (518.9 to 584.8 ps)
+     - 548.2 ps (516.2 to 576.7 ps)
+     - 555.9 ps (518.6 to 584.4 ps)
    * - ``hclk``
      - SS
      - 108.2 ps (98.9 to 113.5 ps, 167 registers)
      - none
    * - ``hclk``
      - TT
-     - 82.2 ps (75.3 to 86.6 ps)
+     - 82.2 ps
      - none
    * - ``hclk``
      - FF
@@ -359,8 +367,9 @@ to them.
 The hand-off Liberty also carries ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``hclk``, which
 ``tools/check_views.tcl`` does not compare, because it times the views with
-propagated clocks. At FF the rising-edge figures of ``clk`` are 504.7 ps for
-the minimum and 468.8 ps for the maximum, the maximum below the minimum and
+propagated clocks. In the sixth pass's hand-off Liberty the rising-edge
+figures of ``clk`` at FF are 504.3 ps for the minimum and 468.4 ps for the
+maximum, the maximum below the minimum and
 both below the earliest register in the table. The macro should therefore be
 timed with propagated clocks, and its insertion delay taken from the table
 above.
@@ -372,13 +381,14 @@ Every port other than the clocks, the resets and ``scan_en`` goes to or
 comes from a flip-flop next to its pin. The SDC counts every budget from the
 mean clock arrival at the top's own registers, which the sign-off procedure
 ``at_mean_arrival`` gives as the register nearest that mean. The tiles'
-registers are not in that mean. The hand-off SDC names one such register for
-all three corners as the reference of every budget
-(``u_const_store/g_entry[11].value[1]$_DFFE_PN_/CLK`` for ``clk`` and
-``u_ahb_slave/hrdata[16]$_DFF_P_/CLK`` for ``hclk``), and both are clocked
-within 0.6 ps of the mean at every corner. Every ``clk`` port register is
-clocked within 53.3 ps of the mean, 42.9 ps at worst in the fifth pass (at
-SS).
+registers are not in that mean. Sign-off picks the register at each corner
+(in the sixth pass ``u_const_store/g_entry[0].value[29]$_DFFE_PN_/CLK`` at
+SS, ``u_const_store/g_entry[11].value[49]$_DFF_P_/CLK`` at TT and
+``u_load_return/g_lane[12].lane_data[9]$_DFF_P_/CLK`` at FF for ``clk``,
+and ``u_ahb_slave/hrdata[16]$_DFF_P_/CLK`` for ``hclk``). The hand-off SDC
+names the TT register for all three corners. Every one of the 2,196 ``clk``
+port registers must be clocked within 53.3 ps of the mean. In the sixth
+pass the worst is 41.9 ps at SS, 37.0 ps at TT and 32.0 ps at FF.
 
 An input budget is the time the outside may take after that arrival, and an
 output budget the time the outside needs before the next one. The minimum
@@ -444,49 +454,49 @@ valid by its latest time and holds until its earliest. The block keeps its
      - Input and output, earliest
    * - issue
      - SS
-     - 1,273.8
-     - 1,380.4
-     - 793.8
+     - 1,274.1
+     - 1,380.8
+     - 794.1
    * - load return
      - SS
-     - 1,223.8
-     - 1,430.4
-     - 793.8
+     - 1,224.1
+     - 1,430.8
+     - 794.1
    * - export
      - SS
-     - 1,323.8
-     - 1,330.4
-     - 793.8
+     - 1,324.1
+     - 1,330.8
+     - 794.1
    * - issue
      - TT
-     - 1,113.2
-     - 1,219.9
-     - 633.2
+     - 1,113.0
+     - 1,219.7
+     - 633.0
    * - load return
      - TT
-     - 1,063.2
-     - 1,269.9
-     - 633.2
+     - 1,063.0
+     - 1,269.7
+     - 633.0
    * - export
      - TT
-     - 1,163.2
-     - 1,169.9
-     - 633.2
+     - 1,163.0
+     - 1,169.7
+     - 633.0
    * - issue
      - FF
-     - 1,028.9
-     - 1,135.5
-     - 548.9
+     - 1,028.2
+     - 1,134.9
+     - 548.2
    * - load return
      - FF
-     - 978.9
-     - 1,185.5
-     - 548.9
+     - 978.2
+     - 1,184.9
+     - 548.2
    * - export
      - FF
-     - 1,078.9
-     - 1,085.5
-     - 548.9
+     - 1,078.2
+     - 1,084.9
+     - 548.2
    * - AHB-Lite
      - SS
      - 1,708.2
@@ -505,7 +515,9 @@ valid by its latest time and holds until its earliest. The block keeps its
 
 The latest input is the mean arrival plus the budget, the latest output the
 mean arrival plus the period less the budget, and the earliest time is the
-mean arrival. The table uses the fifth pass's insertion delays.
+mean arrival. The table uses the sixth pass's mean arrivals from its
+sign-off report (794.1, 633.0 and 548.2 ps for ``clk``, 108.2, 82.2 and
+69.1 ps for ``hclk``).
 
 The hand-off Liberty is written from the flow's constraints, in which
 ``scan_en`` is free, so one view serves both modes. It models each port by
@@ -514,7 +526,9 @@ constraint, and every output a clock-to-output table against its load. The
 33 inputs that the block does not read (``haddr[31:12]``, ``hburst``,
 ``hprot``, ``htrans[0]`` and ``iss_bundle[95:91]``) have no arc. The worst
 arcs of each interface are given below in ps against the clock edge at the
-pin, so a negative setup lets the input arrive after that edge.
+pin, so a negative setup lets the input arrive after that edge. They were
+read from the fifth pass's Liberty and have not yet been read again from the
+sixth pass's views.
 
 .. list-table::
    :header-rows: 1
@@ -549,19 +563,19 @@ pin, so a negative setup lets the input arrive after that edge.
      - 401.0 / 312.4 / 260.5
 
 The Liberty is written as ``write_timing_model`` times the block, with no
-derate and no driving cell, so it reads looser than sign-off. At SS it lets
-``ld_valid`` arrive 1,337.1 ps after the launching edge at the pin, while
-sign-off, with its derates, driver and 30 ps uncertainty, needs it by
-1,204.7 ps. The GPU top level must apply its own derates and uncertainty to
-the macro's arcs. Each output has a single clock-to-output table, the late
-one, so a hold check at the receiving register must use the earliest output
-time above rather than the Liberty.
+derate and no driving cell, so it reads looser than sign-off. In the fifth
+pass at SS it let ``ld_valid`` arrive 1,337.1 ps after the launching edge at
+the pin, while sign-off, with its derates, driver and 30 ps uncertainty,
+needed it by 1,204.7 ps. The GPU top level must apply its own derates and
+uncertainty to the macro's arcs. Each output has a single clock-to-output
+table, the late one, so a hold check at the receiving register must use the
+earliest output time above rather than the Liberty.
 
-In the fifth pass two input paths miss their budget at SS, from ``ld_valid``
-to the clock-gate enables of load-return lanes 15 and 14, worst -19.1 ps
-(``runs/top-08-route.rst``, ``runs/flat-04-top-08.rst``). ``ld_valid``
-must therefore arrive 19.1 ps before the load-return figures above until a
-later pass closes it.
+Every input and output meets its budget in the sixth pass. The worst setup
+path is still ``ld_valid`` to the clock-gate enable of load-return lane 15
+(``u_load_return/g_lane[15].u_lane_gate/u_icg/ENA``), at +7.5 ps at SS
+after a repeater on its stage across the north strip
+(``runs/top-09-route.rst``). The fifth pass missed it by 19.1 ps.
 
 ``rst_n`` is asynchronous. It is bounded inside the block to one core
 period from the pin to its synchronizer and has no hold check, so the GPU
@@ -569,9 +583,9 @@ top level needs no timing on it. ``scan_en`` is held constant by case
 analysis in both modes, so no path from it is timed, and it must be
 changed only between shift and capture with time for it to settle through
 the block. That time has not been signed off. The only figure so far is
-the hand-off Liberty's setup arc on ``scan_en``, by which a change must
-reach the pin 5,521 ps before the ``clk`` edge at SS (4,499 ps at TT and
-4,003 ps at FF).
+the fifth pass's hand-off Liberty setup arc on ``scan_en``, by which a
+change must reach the pin 5,521 ps before the ``clk`` edge at SS (4,499 ps
+at TT and 4,003 ps at FF).
 
 Resets
 ------
@@ -581,9 +595,8 @@ are independent. Every flip-flop with a reset uses a synchronous reset, so
 each reset must be held for at least four cycles of its clock with the
 clock running. Outputs are unknown at
 power-up until the clock has run through a reset. The top's ``scan_out``
-ports are known after reset in functional mode on the fourth pass
-(``make check-reset-top``, ``runs/top-07-route.rst``). No such check is
-recorded for the fifth pass.
+ports are known after reset in functional mode on the sixth pass
+(``make check-reset-top``, ``runs/top-09-route.rst``).
 
 ``rst_n`` may be asserted and released at any time. Let edge ``R`` be the
 first ``clk`` edge that samples ``rst_n`` high.
@@ -713,10 +726,10 @@ run with ``scan_en`` at 0 and are timed as ``func``.
 The tile chains are from ``runs/tile-08-port-hold.rst``, whose flow files
 the recovered tile repeats. The top's eight chains held 4,526 scan
 flip-flops in the fourth pass (``make check-scan-top``,
-``runs/top-07-route.rst``). The fifth pass has the same 4,526 flip-flops,
-4,359 on ``clk`` and 167 on ``hclk`` (``runs/flat-04-top-08.rst``), but no
-``make check-scan-top`` is recorded for it. The kit's scan flip-flop has
-only an inverting output, which feeds the next scan input, so the data
+``runs/top-07-route.rst``). On the sixth pass ``make check-scan-top`` shifts
+the same 88 chains and 4,526 flip-flops, 4,359 on ``clk`` and 167 on
+``hclk`` (``runs/top-09-route.rst``). The kit's scan flip-flop
+has only an inverting output, which feeds the next scan input, so the data
 inverts from each flip-flop to the next and the pattern generator must be
 told so. No chain ends on the first stage of a synchronizer.
 
@@ -744,48 +757,82 @@ least 30% at each level.
      - 59.20 uW
      - ``runs/tile-09-leakage.rst``
    * - top, own cells
-     - 19.9%
-     - 36.7%
-     - 43.4%
-     - 120.01 uW
-     - ``runs/top-08-route.rst``
+     - 18.6%
+     - 36.0%
+     - 45.3%
+     - 118.41 uW
+     - ``runs/top-09-route.rst``
 
 The tile's figures are after its leakage recovery, which left the 6,939
 cells on its port paths as they were, so its Liberty views and LEF are
 byte-identical to those before the recovery. The top's figures are those of
-the signed-off fifth-pass database, which was not recovered. A recovery
-trial on a copy of it reached 17.2% SLVT, 47.5% RVT and 113.27 uW, and the
-sixth pass recovers leakage in its final stage. The macro's leakage at TT is
-about 1.07 mW (sixteen tiles and the top's own cells). The tile's Vt figures
-and the paths that still need SLVT are in the :doc:`Vt report <vt_report>`,
-which has no figures of the top yet.
+the sixth pass after the recovery in its final stage, which kept 587 swaps
+and took the top's own leakage from 121.05 to 118.41 uW. Most batches were
+undone on hold at FF, and the budget of timing checks ran out before the
+cells with most room (``runs/top-09-route.rst``). A recovery trial on a
+copy of the fifth pass had reached 17.2% SLVT. The macro's leakage at TT is
+about 1.07 mW (sixteen tiles and the top's own cells). The Vt figures of
+both levels and the paths that still need SLVT are in the
+:doc:`Vt report <vt_report>`.
 
 Open items
 ----------
 
-The top's sign-off of the fifth pass fails on the record check and is open
-on slack, clocks and electrical rules (``runs/top-08-route.rst``,
-``signoff/pending``).
+The top's sign-off of the sixth pass (signoff 1.6d,
+``build/signoff/lundy_alu/report.json``) ends OPEN on the electrical check
+alone, and ``signoff/pending`` keeps only the top's slew row. Slack and
+clocks pass with these margins.
 
-- Setup at SS misses by 19.1 ps on ``ld_valid`` to the lane 15 load-return
-  clock gate, and on the lane 14 gate.
-- Hold misses on one scan-shift endpoint, ``u_issue/credit[3]`` to the scan
-  input of ``u_const_store/g_entry[1].value[12]``, by 12.9 ps at SS,
-  15.7 ps at TT and 19.9 ps at FF.
-- Clock slew at TT is over the limit on 62 pins (136.5 ps), and slew at SS
-  on 38 pins (410 ps).
-- The record check fails because the fifth pass's figures are not yet in
-  ``runs/signoff.csv`` (workload power 121.63 mW against the fourth pass's
-  125.14 mW).
-- Flat timing of both levels fails on the top's own misses only
-  (``runs/flat-04-top-08.rst``). Setup at SS is -24.65 ps on the same two
-  clock-gate enables, whose budgets in the flat session count from the mean
-  of every register, the tiles' included (tile registers at 800.4 ps against
-  the top's 793.8 ps at SS), and hold is missed on the same scan-shift
-  endpoint. Hold inside the tiles meets.
-- The top's leakage has not been recovered in the flow, so the hand-off is
-  not complete.
+.. list-table::
+   :header-rows: 1
 
-The TT insertion delay of the tiles' registers has not been recorded. Every
-figure of the top in these notes is to be replaced with the signed-off
-pass's.
+   * - Check
+     - SS
+     - TT
+     - FF
+     - Limit
+   * - setup slack
+     - +7.5 ps
+     - +118.0 ps
+     - +179.8 ps
+     - 0
+   * - hold slack
+     - +7.3 ps
+     - +3.0 ps
+     - +0.5 ps
+     - 0
+   * - ``clk`` port-register skew
+     - 41.9 ps
+     - 37.0 ps
+     - 32.0 ps
+     - 53.3 ps
+   * - clock slew
+     - not checked
+     - 52.0 ps
+     - not checked
+     - 60 ps
+   * - signal slew, pins over
+     - 20
+     - 1
+     - 9
+     - none over 320 ps
+
+The worst setup endpoint is the lane 15 load-return clock-gate enable
+(``u_load_return/g_lane[15].u_lane_gate/u_icg`` ENA, from ``ld_valid``),
+and the worst hold path, at FF, runs from ``iss_bundle[49]`` to
+``u_issue/issue_bundle[49]``. At SS and TT the worst hold is on a scan
+input of the export lanes (``u_export/g_lane[6].lane_data``). The setup
+figures are those of ``func``, and hold is the same in both modes.
+
+- Signal slew is over 320 ps on 20 pins at SS, worst 381.4 ps at
+  ``u_broadcast/place7529/A``, on long nets across the north strip. The
+  in-session ECO judged its repeaters on the first route's extraction, and
+  the router in that session routes every net again
+  (``runs/top-09-route.rst``).
+- The Liberty arc figures in `Port timing`_ and the ``scan_en`` setup
+  figure are still the fifth pass's.
+
+Flat timing of both levels passes on the sixth pass
+(``runs/flat-05-top-09.rst``), with a worst setup of +2.12 ps at SS and a
+worst hold of +2.21 ps at FF, and hold inside the tiles meets. The TT
+insertion delay of the tiles' registers has not been recorded.

@@ -271,12 +271,29 @@ check on ``6_final`` and the IR sum (VDD 0.353% + 1.189% = 1.542%, VSS
      - FAIL on record; slack, clocks, electrical open
      - OPEN on electrical slew alone
 
+Hand-off
+--------
+
+``make handoff HANDOFF_CORES=3`` then built the views of this pass and of
+the recovered tile from the databases signed off above::
+
+    PASS: build/lundy_alu/results/asap7/lundy_alu/base/6_final.gds places 16 copies of lundy_tile; 201 cells hold the shapes of build/lundy_tile/results/asap7/lundy_tile/base/6_final.gds
+    PASS: /work/main/build/handoff/lundy_alu/lundy_alu_func.sdc.new times the routed database as the project's SDC does
+    PASS: /work/main/build/handoff/lundy_alu/lundy_alu_shift.sdc.new times the routed database as the project's SDC does
+    PASS: 2485 ports with LEF and Liberty pins, 22512 arcs within 2.0% of the routed database
+    PASS: 304 ports with LEF and Liberty pins, 3192 arcs within 2.0% of the routed database
+    PASS: 20 files in build/handoff/MANIFEST
+
+The damaged-view cases (``make check-views-cases``) were not run again on
+this pass; they failed as named on the fifth pass's views. The reset
+X-check and the scan-shift simulation above ran on this pass's
+``6_final.odb`` (``make check-reset-top``, ``make check-scan-top``).
+
 Not done
 --------
 
 Slew is the top's last open class. Its nets were mended on the first
 route's extraction, but the session's route routes every net again, so a
 fix must hold on a fresh route: a planned repeater chain along the north
-strip before routing, or slew margin in the in-session repair. The
-hand-off views of this pass were built after this record's sign-off
-(``make handoff``); release 1.0 was not made.
+strip before routing, or slew margin in the in-session repair. Release 1.0
+was not made.
