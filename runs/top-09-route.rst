@@ -284,8 +284,10 @@ the recovered tile from the databases signed off above::
     PASS: 304 ports with LEF and Liberty pins, 3192 arcs within 2.0% of the routed database
     PASS: 20 files in build/handoff/MANIFEST
 
-The damaged-view cases (``make check-views-cases``) were not run again on
-this pass; they failed as named on the fifth pass's views. The reset
+``make check-views-cases`` then failed every damaged copy of these views
+as named, at the top and at the tile (both runs exit 0). A second
+``make handoff`` after the integration notes were committed wrote a
+manifest naming ``51c57d6`` with no uncommitted change. The reset
 X-check and the scan-shift simulation above ran on this pass's
 ``6_final.odb`` (``make check-reset-top``, ``make check-scan-top``).
 

@@ -106,9 +106,12 @@ placement estimates on the changed nets, and the route after it routes
 every net again, so its slew repair did not hold. Hold at FF is met by
 0.5 ps at sign-off (`iss_bundle[49]` to its port register).
 
-`make handoff` was run on the sixth pass after its sign-off (log of the
-run in the closing note); the read-back check on the fifth pass passed at
-both levels (top: 2,485 ports, 22,512 arcs, worst 0.0002%).
+`make handoff` builds the views of the sixth pass and the recovered tile:
+the read-back check passes at both levels (top: 2,485 ports and 22,512
+arcs within 2%, tile: 304 ports and 3,192 arcs), every damaged-view case of
+`make check-views-cases` fails as named at both levels, and the manifest
+names commit `51c57d6` with no uncommitted change
+(`runs/top-09-route.rst`). The views are of a top that is not signed off.
 
 Not done: release 1.0 (a clean checkout's `make signoff` runs the tile and
 both top route stages, longer than one session).
