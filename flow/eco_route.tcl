@@ -766,6 +766,24 @@ if {$step in {repair session}} {
   # slew: larger drivers on the signal nets over their limit
   # Clock nets are left to the tree. A move is kept only if the count of
   # slew violations falls and no timing figure gets worse.
+  # With ECO_ROUTE_SLEW_MARGIN set, the slew repair counts against the
+  # limit ECO_ROUTE_SLEW_LIMIT (ps, the Liberty limit) less that many
+  # percent, by a design-wide set_max_transition that is put back to the
+  # limit after the repair. The route after this ECO routes every net again,
+  # and in the sixth pass nets mended to just under the limit on the first
+  # route's extraction read up to 19% over it on the new route
+  # (runs/top-09-route.rst).
+  set slew_margin [expr {[env_var_exists_and_non_empty ECO_ROUTE_SLEW_MARGIN] ? $::env(ECO_ROUTE_SLEW_MARGIN) : 0}]
+  if {$slew_margin > 0} {
+    if {![env_var_exists_and_non_empty ECO_ROUTE_SLEW_LIMIT]} {
+      utl::error FLW 904 "eco route: ECO_ROUTE_SLEW_MARGIN is set and ECO_ROUTE_SLEW_LIMIT is not"
+    }
+    set slew_limit $::env(ECO_ROUTE_SLEW_LIMIT)
+    set slew_target [expr {$slew_limit * (1.0 - $slew_margin / 100.0)}]
+    utl::info FLW 904 "eco route: [sta::max_slew_violation_count] slew violations at the limit, repair aims at [format %.1f $slew_target] ps ($slew_margin% under $slew_limit ps)"
+    set_max_transition $slew_target [current_design]
+    set current [eco_route::measure]
+  }
   set slew_drivers [eco_route::slew_drivers]
   utl::info FLW 899 "eco route: [sta::max_slew_violation_count] slew violations, [dict size $slew_drivers] drivers to try"
   foreach name [dict keys $slew_drivers] {
@@ -878,6 +896,11 @@ if {$step in {repair session}} {
     }
   }
   utl::info FLW 903 "eco route: $slew_repeated repeaters on slew nets"
+  if {$slew_margin > 0} {
+    utl::info FLW 904 "eco route: [sta::max_slew_violation_count] slew violations at [format %.1f $slew_target] ps after the repair"
+    set_max_transition $slew_limit [current_design]
+    set current [eco_route::measure]
+  }
   eco_record [list slew [sta::max_slew_violation_count]]
 
   dict for {name master} $original_masters {

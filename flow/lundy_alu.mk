@@ -221,10 +221,16 @@ alu_eco_inputs = $(alu_flow)/eco_extract.tcl $(alu_flow)/eco_clock.tcl $(alu_flo
 # still over the slew limit get a repeater halfway to their far loads where
 # those are over 60 um away (38 pins at SS in the fifth pass, long nets
 # across the north strip).
+# The slew repair aims at 25% under the Liberty limit of 320 ps: the route
+# after the ECO routes every net again, and in the sixth pass the nets
+# mended to just under 320 ps on the first route's extraction read up to
+# 381 ps on the new route (runs/top-09-route.rst: three broadcast decode
+# nets of 150 to 190 um and one 20-load constant-store net of 123 um).
 alu_route_eco_settings = POST_DETAIL_ROUTE_TCL=$(alu_flow)/route_eco.tcl $(alu_eco_settings) \
 	ECO_ROUTE_HOLD_MARGIN=3 ECO_ROUTE_SETUP_MARGIN=0 ECO_ROUTE_CLOCK_SPAN=30 ECO_ROUTE_CLOCK_SLEW=50 \
 	ECO_ROUTE_SETUP_GUARD=5 ECO_ROUTE_SETUP_ROUNDS=8 ECO_ROUTE_REPEATER_REACH=60 \
-	ECO_ROUTE_REPEATER_CELLS='BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL'
+	ECO_ROUTE_REPEATER_CELLS='BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL' \
+	ECO_ROUTE_SLEW_LIMIT=320 ECO_ROUTE_SLEW_MARGIN=25
 alu_route_inputs = $(alu_flow)/route.mk $(alu_flow)/route_eco.tcl $(alu_root)/flow/eco_route.tcl $(alu_eco_inputs)
 $(eval $(call alu_stage_hash,route,$(alu_route_inputs),grt,$(alu_route_cores) $(alu_route_eco_settings)))
 $(eval $(call alu_stage_hash,eco,$(alu_eco_inputs),route,$(alu_eco_settings)))
