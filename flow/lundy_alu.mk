@@ -233,7 +233,12 @@ alu_route_eco_settings = POST_DETAIL_ROUTE_TCL=$(alu_flow)/route_eco.tcl $(alu_e
 	ECO_ROUTE_SLEW_LIMIT=320 ECO_ROUTE_SLEW_MARGIN=25
 alu_route_inputs = $(alu_flow)/route.mk $(alu_flow)/route_eco.tcl $(alu_root)/flow/eco_route.tcl $(alu_eco_inputs)
 $(eval $(call alu_stage_hash,route,$(alu_route_inputs),grt,$(alu_route_cores) $(alu_route_eco_settings)))
-$(eval $(call alu_stage_hash,eco,$(alu_eco_inputs),route,$(alu_eco_settings)))
+# After the hold and setup swaps, drivers of nets over their slew limit on
+# the stage's extraction get a lower threshold voltage (eco_slew.tcl): the
+# route after the in-session ECO routes every net again, and the sixth pass
+# ended with four nets 0.1 to 19% over the limit (runs/top-09-route.rst).
+alu_eco_stage_inputs = $(alu_eco_inputs) $(alu_flow)/eco_slew.tcl
+$(eval $(call alu_stage_hash,eco,$(alu_eco_stage_inputs),route,$(alu_eco_settings)))
 alu_leakage_checks = LEAKAGE_RVT_CHECKS=36 LEAKAGE_LVT_CHECKS=14
 $(eval $(call alu_stage_hash,final,$(alu_final_inputs),eco,$(alu_leakage_checks)))
 
@@ -265,6 +270,7 @@ $(alu_stamps)/eco.done: $(alu_stamps)/eco.hash $(alu_stamps)/route.done
 		ECO_DB=5_2_route_drt.odb ECO_SPEF=5_2_route_drt.spef
 	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_flow)/eco_clock.tcl RUN_LOG_NAME_STEM=5_2_eco_clock $(alu_eco_settings)
 	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_flow)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_flow)/eco_slew.tcl RUN_LOG_NAME_STEM=5_2_eco_slew
 	$(alu_layout_orfs) run RUN_SCRIPT=$(alu_flow)/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply
 	touch $@
 
