@@ -59,7 +59,7 @@ handoff_check_vt = test -f $(1) || { echo "FAIL: no Vt report $(1)"; exit 1; }; 
 # top views
 define handoff_corner
 $(handoff_top)/lundy_alu_$(2).lib: $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_PARASITICS)/$(1).spef \
-		$(call handoff_macro_lib.lundy_alu,$(2)) constraints/lundy_alu.sdc flow/handoff/liberty.tcl
+		$(call handoff_macro_lib.lundy_alu,$(2)) constraints/lundy_alu.sdc flow/handoff/liberty.tcl tools/clock_latency.tcl
 	mkdir -p $$(@D)
 	$(call handoff_run,lundy_alu) RUN_SCRIPT=$(CURDIR)/flow/handoff/liberty.tcl RUN_LOG_NAME_STEM=liberty_$(2) \
 		HANDOFF_DESIGN=lundy_alu HANDOFF_CORNER=$(1) \
@@ -239,6 +239,13 @@ check-views-cases: $(call handoff_level_views,$(handoff_level)) $(call handoff_r
 		open(p, "w").write(t[:m.start(1)] + "%.5f" % (float(m.group(1)) * 1.05) + t[m.end(1):])' \
 		$(call handoff_case_lib,arc,ss) '$(handoff_pin)'
 	$(call handoff_case_fails,$(call handoff_case_views,arc),arc,SS setup $(subst [,\[,$(handoff_pin)) clk rise rise: view)
+	$(call handoff_case_copy,tree)
+	$(PYTHON_EXE) -c 'import re, sys; p = sys.argv[1]; t = open(p).read(); \
+		m = re.search(r"pin\(\"clk\"\) \{.*?timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(\"([-0-9.]+)", t, re.S); \
+		assert m and "    pin(" not in t[m.start() + 4:m.start(1)]; \
+		open(p, "w").write(t[:m.start(1)] + "%.5f" % (float(m.group(1)) * 0.9) + t[m.end(1):])' \
+		$(call handoff_case_lib,tree,ff)
+	$(call handoff_case_fails,$(call handoff_case_views,tree),tree,FF tree clk rise max: view)
 	$(call handoff_case_copy,power)
 	$(PYTHON_EXE) -c 'import re, sys; p, was, moved = sys.argv[1:]; t = open(p).read(); \
 		u = re.sub(r"(  PIN VDD\n.*?LAYER )" + was + " ;", lambda m: m.group(1) + moved + " ;", t, count=1, flags=re.S); \

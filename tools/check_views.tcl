@@ -1,3 +1,5 @@
+source [file join [file dirname [file normalize [info script]]] clock_latency.tcl]
+
 set tolerance 0.02
 set rounding 0.001
 set corners {SS TT FF}
@@ -158,6 +160,16 @@ proc reference {} {
     lappend lines [format "clock %s %s %.5f" [get_name $clock] $port [ps [$clock period]]]
   }
 
+  # the clock-tree arcs: latency from each clock port to the registers,
+  # the tiles' internal latency included (tools/clock_latency.tcl)
+  foreach clock $clocks {
+    set latency [clock_latency $clock]
+    foreach rf {rise fall} {
+      lassign [dict get $latency $rf] min max
+      lappend lines [format "tree %s %s min %.5f" $clock $rf $min] [format "tree %s %s max %.5f" $clock $rf $max]
+    }
+  }
+
   set delays [output_delays [all_outputs] $clocks]
   if {[dict size $delays] > 1} {
     fail "paths of several corners: [dict keys $delays]"
@@ -244,12 +256,15 @@ proc port_bits {ports} {
 proc read_reference {path} {
   set clocks {}
   set arcs {}
+  set trees {}
   set ended 0
   foreach line [split [string trim [read_text $path]] \n] {
     if {$ended} {
       fail "$path: line after the closing count: $line"
     } elseif {[regexp {^clock (\S+) (\S+) ([-0-9.]+)$} $line -> name port period]} {
       dict set clocks $name [list $port $period]
+    } elseif {[regexp {^tree (\S+) (rise|fall) (min|max) ([-0-9.]+)$} $line -> clock rf side value]} {
+      dict set trees [list tree $clock $rf $side] $value
     } elseif {[regexp {^(setup|hold|output) (\S+) (\S+) (rise|fall) (rise|fall) ([-0-9.]+)$} $line -> check port clock clock_rf rf value]} {
       dict set arcs [list $check $port $clock $clock_rf $rf] $value
     } elseif {[regexp {^end (\d+)$} $line -> count] && $count == [dict size $arcs]} {
@@ -261,7 +276,16 @@ proc read_reference {path} {
   if {!$ended} {
     fail "$path: no closing count"
   }
-  return [list $clocks $arcs]
+  dict for {name clock} $clocks {
+    foreach rf {rise fall} {
+      foreach side {min max} {
+        if {![dict exists $trees [list tree $name $rf $side]]} {
+          fail "$path: no $side clock-tree latency of $name ($rf)"
+        }
+      }
+    }
+  }
+  return [list $clocks $arcs $trees]
 }
 
 proc check_lef {lef bits} {
@@ -456,8 +480,31 @@ proc views {} {
 
   # compare
   set compared 0
+  set trees_compared 0
   foreach corner $corners path $references {
-    lassign [read_reference $path] clocks expected
+    lassign [read_reference $path] clocks expected trees
+    # The clock-tree arcs are read from the Liberty text: in a session
+    # with the three corners, report_clock_latency took the macro's
+    # internal latency from the first corner's library at every corner.
+    set liberty [read_text [lindex $libraries [lsearch $corners $corner]]]
+    dict for {clock entry} $clocks {
+      if {[catch {liberty_clock_tree $liberty [lindex $entry 0]} tree]} {
+        puts "$corner tree $clock: $tree"
+        incr problems
+        continue
+      }
+      foreach rf {rise fall} {
+        foreach side {min max} index {0 1} {
+          set value [dict get $trees [list tree $clock $rf $side]]
+          set seen [lindex [dict get $tree $rf] $index]
+          if {abs($seen - $value) > $tolerance * abs($value) + $rounding} {
+            puts [format "%s tree %s %s %s: view %.3f, reference %.3f" $corner $clock $rf $side $seen $value]
+            incr problems
+          }
+          incr trees_compared
+        }
+      }
+    }
     set arcs [dict get $found $corner]
     set worst 0.0
     dict for {key value} $expected {
@@ -502,7 +549,7 @@ proc views {} {
   if {$problems} {
     fail "$problems problems with the views in $dir"
   }
-  puts "PASS: [expr {[llength $bits] / 2}] ports with LEF and Liberty pins, $compared arcs within [expr {100 * $tolerance}]% of the routed database"
+  puts "PASS: [expr {[llength $bits] / 2}] ports with LEF and Liberty pins, $compared arcs and $trees_compared clock-tree latencies within [expr {100 * $tolerance}]% of the routed database"
 }
 
 # The SDC is read into a session that has only the netlist and the
