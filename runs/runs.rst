@@ -188,3 +188,13 @@ worst hold slack at that stage, area is the placed cell area without fill.
      - 0
      - 0
      - 3,931 um2 of own cells (29,140 cells)
+   * - ``top-10-route``
+     - ``d18bc87``
+     - seventh pass from the same global route: slew repair to 240 ps in the routing session, Vt swaps on slew drivers in the eco stage
+     - routed, GDS, sign-off run (SIGNOFF OPEN on slew, 2 pins, and hold at FF, 3 endpoints; 27 checks pass)
+     - +9.5 ps
+     - 0
+     - +5.9 ps (SS, flow), -3.1 ps (FF)
+     - 0
+     - 0
+     - 3,901.5 um2 of own cells (sign-off), 29,266 cells

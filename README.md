@@ -9,7 +9,7 @@ FMAs and 16 transcendentals per cycle. Each lane is a tile (`lundy_tile`)
 with a flip-flop register file and three swizzle crossbars. The top
 (`lundy_alu`) decodes and broadcasts the bundle, holds a 16-entry constant
 store, schedules the shared write port, registers every port and serves
-AHB-Lite. The design is not signed off: the top's electrical slew is open.
+AHB-Lite. The design is not signed off: the top's electrical slew and hold at FF are open.
 
 ![The placed top: sixteen tiles in one row, broadcast groups and constant store in the north strip](runs/lundy_alu_placed.png)
 
@@ -29,7 +29,7 @@ figures are from `signoff` 1.6d with extracted parasitics.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 937.5 MHz | tile: +17.9 ps setup after leakage recovery, +7.6 ps hold at sign-off (PASS); top: +7.5 ps setup at SS, hold +7.3 / +3.0 / +0.5 ps at SS / TT / FF at sign-off (slack PASS) | `runs/tile-09-leakage.rst`, `runs/top-09-route.rst` |
+| Core clock, SS 0.63 V 100 C | 937.5 MHz | tile: +17.9 ps setup after leakage recovery, +7.6 ps hold at sign-off (PASS); top (seventh pass): +9.5 ps setup at SS, hold -3.1 ps at FF on 3 constant-store endpoints (open); the sixth pass had +7.5 ps and +0.5 ps | `runs/tile-09-leakage.rst`, `runs/top-10-route.rst`, `runs/top-09-route.rst` |
 | Sustained issue | 1 bundle per cycle | 1000 bundles per 1000 cycles | `lundy_alu_tb` workload run, `signoff` goals |
 | FMA latency, issue to register write | at most 11 cycles | 9 | `lundy_alu_tb` latency run |
 | Transcendental latency | at most 16 cycles | 11 | `lundy_alu_tb` latency run |
@@ -47,31 +47,28 @@ figures are from `signoff` 1.6d with extracted parasitics.
 | Static IR drop | 2% per rail (tile 0.6%, top 1.4%) | tile 0.353% (VDD), 0.229% (VSS); top 1.189%, 1.171%; sum 1.542% and 1.399% | `runs/tile-08-port-hold.rst`, `runs/top-09-route.rst` |
 | Die area goal | at most 166,000 um2 | 165,435.6 um2 | `runs/top-07-route.rst` |
 | Flat timing | the same targets | sixth pass: PASS at SS and FF in both modes, setup +2.12 ps at SS, hold +7.28 ps at SS and +2.21 ps at FF | `runs/flat-05-top-09.rst` |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 checks, recovered database); top: SIGNOFF OPEN on electrical slew alone (20 pins at SS, worst 381.4 ps against 320 ps), 28 checks pass, DRC and LVS clean | `runs/tile-09-leakage.rst`, `runs/top-09-route.rst` |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 checks, recovered database); top (seventh pass): SIGNOFF OPEN on slew (2 pins at SS, worst 421.1 ps against 320 ps) and hold at FF (-3.1 ps, 3 endpoints), 27 checks pass, DRC and LVS clean | `runs/tile-09-leakage.rst`, `runs/top-10-route.rst` |
 
 ## Status
 
 The tile's figures are from the flow of commit `582d183`
-(`runs/tile-09-leakage.rst`), the top's from its sixth pass with the flow of
-`8029341` (`runs/top-09-route.rst`), and flat timing from
-`runs/flat-05-top-09.rst`. The design is not signed off: the tile passes;
-the top passes every check but electrical slew, which stays open.
+(`runs/tile-09-leakage.rst`). The top in `build/` and on record in
+`runs/signoff.csv` is its seventh pass, with the flow of `d18bc87`
+(`runs/top-10-route.rst`); figures of the sixth pass (flow `8029341`,
+`runs/top-09-route.rst`) are named as such. The design is not signed off:
+the tile passes; the top is SIGNOFF OPEN on slew and hold.
 
-The sixth top pass kept the fifth's global route and ended its route stage
-with an ECO inside the router's session (`flow/lundy_alu/route_eco.tcl`,
-`flow/eco_route.tcl`): eight long clock leaves split into 23 buffers, 41
-delay cells on the hold endpoints under 3 ps at FF, one repeater on
-`ld_valid`'s long stage to the load-return gates, larger drivers and seven
-repeaters on the nets over the slew limit, then routed again in the same
-session to 0 violations. The router in that session routes every net
-again, not just the changed ones.
-
-The top's sign-off on that pass (`signoff run --record`, figures in
-`runs/signoff.csv`) ends SIGNOFF OPEN on electrical slew alone, with 28
-checks passed: setup +7.5 ps at SS, hold +7.3, +3.0 and +0.5 ps at SS, TT
-and FF, clock slew 52.0 ps at TT, port-register skew 41.9, 37.0 and 32.0 ps,
-DRC clean, LVS clean, IR 1.189% and 1.171% (sum with the tile 1.542% and
-1.399%), workload power 121.8 mW.
+The seventh pass repaired slew in the routing session to 240 ps, 25% under
+the limit, on the first route's extraction (350 drivers resized, 133
+repeaters), and gave the eco stage threshold-voltage swaps for slew
+drivers. The route after that ECO routes every net again: it left two nets
+over the limit (worst 421.1 ps at SS on a 190 um decode net that read under
+240 ps before) and three constant-store endpoints at -1.0 to -3.1 ps of
+hold at FF, which the sixth pass had met. Setup is +9.5 ps at SS, clocks,
+power, IR, DRC and LVS pass (`runs/top-10-route.rst`). Repair judged on one
+route cannot bound a full new route; the planned fix is repeaters on the
+north strip's long nets before routing, which needs the top again from
+placement.
 
 Closed: the specification and review table (case D1 fixed in the RTL by a
 sequence bit on the AHB crossing, with a directed test), the reference
@@ -88,23 +85,25 @@ timing across the hierarchy (`make check-flat` passes), leakage recovery at
 both levels with the mix held, LVS clean at both levels as far as the kit
 allows, and the IR sum across the levels.
 
-Open at the top, with its row in `signoff/pending`:
+Open at the top, with their rows in `signoff/pending`:
 
-- slew at SS on 20 pins (1 at TT, 9 at FF) of long nets across the north
-  strip, worst 381.4 ps at `u_broadcast/place7529/A` against 320 ps. The
-  in-session ECO mended the first route's 38 pins, but its route of every
-  net again moved them (`runs/top-09-route.rst`).
+- slew on 2 pins at SS (1 at TT and FF), worst 421.1 ps at
+  `u_broadcast/place7665/A` against 320 ps (seventh pass);
+- hold at FF on 3 constant-store endpoints, worst -3.1 ps (seventh pass).
 
-Weaknesses found and not yet fixed: the top's Liberty from `make handoff`
-gave a `max_clock_tree_path` for `clk` below its `min_clock_tree_path`
-(468.8 against 504.7 ps at FF, fifth pass), and `tools/check_views.tcl`
-compares setup, hold and output arcs but not the clock-tree arcs, so it
-cannot see that. The hand-off's Liberty carries no derate, and its outputs
+Fixed this session (`bf485a7`): `write_timing_model` gave the top's `clk` a
+`max_clock_tree_path` below its `min_clock_tree_path` at FF (468.4 against
+504.3 ps); the hand-off now writes those arcs from `report_clock_latency`
+with the tiles' internal latency, and `tools/check_views.tcl` compares
+every clock-tree latency with the routed database (tried on the sixth
+pass's views: 24 at the top and 12 at the tile within 2%, and a view with
+`clk`'s FF maximum cut by a tenth fails at both levels). The views in
+`build/handoff` are still those of the sixth pass. Weaknesses not yet
+fixed: the hand-off's Liberty carries no derate, and its outputs
 have the late clock-to-output table only (`doc/integration.rst`). The
 in-session ECO judges its changes on the first route's extraction with
 placement estimates on the changed nets, and the route after it routes
-every net again, so its slew repair did not hold. Hold at FF is met by
-0.5 ps at sign-off (`iss_bundle[49]` to its port register).
+every net again, so its slew repair did not hold, even with 25% margin.
 
 `make handoff` builds the views of the sixth pass and the recovered tile:
 the read-back check passes at both levels (top: 2,485 ports and 22,512
