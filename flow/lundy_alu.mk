@@ -102,6 +102,9 @@ alu_floorplan_inputs = $(alu_flow)/floorplan.mk \
 alu_place_inputs = $(alu_flow)/place.mk \
 	$(alu_flow)/scan_stitch.tcl \
 	$(alu_flow)/regions_release.tcl \
+	$(alu_flow)/detail_place_pre.tcl \
+	$(alu_flow)/place_repeaters.tcl \
+	$(alu_flow)/wire_rc.tcl \
 	flow/scan.tcl
 
 $(eval $(call alu_stage_hash,tile,$(alu_tile_inputs),,$(alu_tile_source)))
@@ -209,8 +212,12 @@ alu_eco_inputs = $(alu_flow)/eco_extract.tcl $(alu_flow)/eco_clock.tcl $(alu_flo
 	$(alu_flow)/eco.tcl $(alu_flow)/eco_apply.tcl
 
 # The route stage ends with the ECO in the router's session
-# (route_eco.tcl). Hold is repaired there to 3 ps at FF, the sign-off hold
-# of the fifth pass having read within 0.1 ps of this extraction. Clock
+# (route_eco.tcl). Hold is repaired there to 8 ps at FF: the sign-off hold
+# of the fifth pass read within 0.1 ps of this extraction, but the route
+# after the ECO moves the endpoints whose nets it routes again, and in the
+# seventh pass three constant-store endpoints went from over 3 ps to
+# -11.4 ps (runs/top-10-route.rst), of which the eco stage's swaps took back
+# 8.3 ps. Clock
 # leaves with a sink over 50 ps of slew get a buffer for every 30 um: the
 # five leaves over the limit of 60 ps in the fifth pass spanned 62 to 115 um,
 # and their slews read the same at SS and TT.
@@ -227,7 +234,7 @@ alu_eco_inputs = $(alu_flow)/eco_extract.tcl $(alu_flow)/eco_clock.tcl $(alu_flo
 # 381 ps on the new route (runs/top-09-route.rst: three broadcast decode
 # nets of 150 to 190 um and one 20-load constant-store net of 123 um).
 alu_route_eco_settings = POST_DETAIL_ROUTE_TCL=$(alu_flow)/route_eco.tcl $(alu_eco_settings) \
-	ECO_ROUTE_HOLD_MARGIN=3 ECO_ROUTE_SETUP_MARGIN=0 ECO_ROUTE_CLOCK_SPAN=30 ECO_ROUTE_CLOCK_SLEW=50 \
+	ECO_ROUTE_HOLD_MARGIN=8 ECO_ROUTE_SETUP_MARGIN=0 ECO_ROUTE_CLOCK_SPAN=30 ECO_ROUTE_CLOCK_SLEW=50 \
 	ECO_ROUTE_SETUP_GUARD=5 ECO_ROUTE_SETUP_ROUNDS=8 ECO_ROUTE_REPEATER_REACH=60 \
 	ECO_ROUTE_REPEATER_CELLS='BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL' \
 	ECO_ROUTE_SLEW_LIMIT=320 ECO_ROUTE_SLEW_MARGIN=25

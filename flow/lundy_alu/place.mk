@@ -11,4 +11,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # The improvement pass after legalization stops on the regions (DPL-0400)
 export ENABLE_DPO = 0
-export PRE_DETAIL_PLACE_TCL = $(LUNDY_ALU_FLOW)/regions_release.tcl
+export PRE_DETAIL_PLACE_TCL = $(LUNDY_ALU_FLOW)/detail_place_pre.tcl
+
+# Repeaters planned before legalization (place_repeaters.tcl): no signal
+# stage longer than 100 um, and slew repaired to 25% under the limit on the
+# fitted estimate. A 190 um decode net read 421 ps against 320 ps after
+# routing in the seventh pass (runs/top-10-route.rst); at 100 um a stage's
+# wire, which grows with the square of its length, has about a quarter of
+# that net's delay and slew on any layer.
+export ALU_MAX_WIRE_LENGTH = 100
+export ALU_PLACE_SLEW_MARGIN = 25
