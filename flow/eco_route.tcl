@@ -462,6 +462,7 @@ if {$step in {repair session}} {
   # undone.
   set clock_span [expr {[env_var_exists_and_non_empty ECO_ROUTE_CLOCK_SPAN] ? $::env(ECO_ROUTE_CLOCK_SPAN) : 0}]
   set clock_slew [expr {[env_var_exists_and_non_empty ECO_ROUTE_CLOCK_SLEW] ? $::env(ECO_ROUTE_CLOCK_SLEW) : 0}]
+  set clock_hold_floor [expr {[env_var_exists_and_non_empty ECO_ROUTE_CLOCK_HOLD_FLOOR] ? $::env(ECO_ROUTE_CLOCK_HOLD_FLOOR) : 1e30}]
   set current $initial
   set clock_buffers {}
   set clock_count 0
@@ -536,10 +537,24 @@ if {$step in {repair session}} {
       lappend records [list $cell [$block findNet $new_net] [lmap point $group {lindex $point 0}]]
       eco_route::estimate [concat [lindex $pins 0] [get_pins [$cell getName]/A]]
     }
-    # Hold totals may fall here, since the hold targets are read after the
-    # splits and repaired with delay cells.
+    # Hold may fall here, since the hold targets are read after the splits
+    # and repaired with delay cells: the totals freely, the worst slack as
+    # far as ECO_ROUTE_CLOCK_HOLD_FLOOR ps (or its goal, or where it was, if
+    # lower). With the worst slack held to where it was, a session that
+    # started with little hold to spare kept two leaves of 111 and 115 ps
+    # unsplit (eighth pass, runs/top-11-route.rst).
     set timing [eco_route::measure]
-    set found [eco_route::worse $current $timing [lmap corner $::env(CORNERS) {string cat "hold $corner total"}]]
+    set skip {}
+    foreach corner $::env(CORNERS) {
+      lappend skip "hold $corner total" "hold $corner worst"
+    }
+    set found [eco_route::worse $current $timing $skip]
+    foreach corner $::env(CORNERS) {
+      set floor [expr {min([dict get $current $corner min wns], [eco_route::goal $corner min], $clock_hold_floor)}]
+      if {[dict get $timing $corner min wns] < $floor - 0.001} {
+        lappend found "hold $corner worst [eco_route::ps [dict get $timing $corner min wns]] ps, under [eco_route::ps $floor] ps"
+      }
+    }
     # The timer keeps clock paths through cells that odb alone removes and
     # then crashes, so the resizer takes the buffers out again.
     if {[llength $found]} {

@@ -228,13 +228,18 @@ alu_eco_inputs = $(alu_flow)/eco_extract.tcl $(alu_flow)/eco_clock.tcl $(alu_flo
 # still over the slew limit get a repeater halfway to their far loads where
 # those are over 60 um away (38 pins at SS in the fifth pass, long nets
 # across the north strip).
+# A clock leaf's split may take the worst hold slack down to -25 ps, which
+# the delay cells that follow mend (an HB2xp67 took the seventh pass's
+# worst, -13.3 ps at FF, to +11.2 ps; an HB4xp67 adds about 116 ps at SS):
+# in the eighth pass two leaves of 111 and 115 ps stayed unsplit because
+# the worst hold slack could not fall below the -2.9 ps it started from.
 # The slew repair aims at 25% under the Liberty limit of 320 ps: the route
 # after the ECO routes every net again, and in the sixth pass the nets
 # mended to just under 320 ps on the first route's extraction read up to
 # 381 ps on the new route (runs/top-09-route.rst: three broadcast decode
 # nets of 150 to 190 um and one 20-load constant-store net of 123 um).
 alu_route_eco_settings = POST_DETAIL_ROUTE_TCL=$(alu_flow)/route_eco.tcl $(alu_eco_settings) \
-	ECO_ROUTE_HOLD_MARGIN=8 ECO_ROUTE_SETUP_MARGIN=0 ECO_ROUTE_CLOCK_SPAN=30 ECO_ROUTE_CLOCK_SLEW=50 \
+	ECO_ROUTE_HOLD_MARGIN=8 ECO_ROUTE_SETUP_MARGIN=0 ECO_ROUTE_CLOCK_SPAN=30 ECO_ROUTE_CLOCK_SLEW=50 ECO_ROUTE_CLOCK_HOLD_FLOOR=-25 \
 	ECO_ROUTE_SETUP_GUARD=5 ECO_ROUTE_SETUP_ROUNDS=8 ECO_ROUTE_REPEATER_REACH=60 \
 	ECO_ROUTE_REPEATER_CELLS='BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL' \
 	ECO_ROUTE_SLEW_LIMIT=320 ECO_ROUTE_SLEW_MARGIN=25
