@@ -198,3 +198,13 @@ worst hold slack at that stage, area is the placed cell area without fill.
      - 0
      - 0
      - 3,901.5 um2 of own cells (sign-off), 29,266 cells
+   * - ``top-11-route``
+     - ``f1d92db``
+     - eighth pass from placement: repeaters planned before legalization, hold goal of 8 ps in the routing session
+     - first detailed route (0 violations); stopped in the routing session with two clock leaves unsplit
+     - +7.6 ps (global route)
+     - 0
+     - +5.3 ps (FF, global route)
+     - 0
+     - 0 (first route)
+     - 4,275.5 um2 of own cells at global route (31,524 cells)

@@ -66,9 +66,27 @@ over the limit (worst 421.1 ps at SS on a 190 um decode net that read under
 240 ps before) and three constant-store endpoints at -1.0 to -3.1 ps of
 hold at FF, which the sixth pass had met. Setup is +9.5 ps at SS, clocks,
 power, IR, DRC and LVS pass (`runs/top-10-route.rst`). Repair judged on one
-route cannot bound a full new route; the planned fix is repeaters on the
-north strip's long nets before routing, which needs the top again from
-placement.
+route cannot bound a full new route.
+
+The top is being rebuilt from placement with repeaters planned before
+legalization (`f1d92db`: no signal stage over 100 um, 2,810 repeaters) and
+a hold goal of 8 ps in the routing session (`runs/top-11-route.rst`). At
+global route it has no overflow, setup +7.6 ps at SS and hold +5.3 ps at
+FF on the fitted estimate, and the repair there had 12 slew pins to mend
+instead of 708. On the first route's extraction the pins over 240 ps fell
+from 1,551 to 621, but 47 pins on three short, high-fanout constant-store
+nets are over the limit, which a wire-length limit does not reach. The
+eighth pass was stopped in its routing session when two clock leaves
+stayed unsplit; the ninth pass reruns the route stage with that fixed
+(`3f22c39`) and was still routing when these figures were written. None of
+its figures are on record yet.
+
+A release run has started from a clean checkout of `f1d92db` in an empty
+build folder: it has built the tile (its views equal those on record, byte
+for byte, but for the dates in the GDS) and the top to global route (`3f22c39` changes
+no input of those stages, only the route stage's). The
+rest of `make signoff` (the top's route, final stages, both sign-offs and
+the checks) is for the next session; release 1.0 is not made.
 
 Closed: the specification and review table (case D1 fixed in the RTL by a
 sequence bit on the AHB crossing, with a directed test), the reference
