@@ -171,4 +171,15 @@ Ninth pass
 ----------
 
 The route stage reran from the same global route at 21:14 with the flow
-of ``3f22c39``.
+of ``3f22c39``. The first route repeated the eighth pass's iteration for
+iteration (10,001, 1,872, 1,153, 55, 16, 9, 9, 0 violations) and ended at
+about 23:05, 1 h 50 min at 14 threads. With the new floor the session
+split all eight leaves::
+
+    [INFO FLW-0900] eco route: clock leaf clk_skew_grt_14418188 (111.0 ps, 28 sinks over 61 um) split among 3 BUFx12f_ASAP7_75t_SL
+    [INFO FLW-0900] eco route: clock leaf clk_skew_grt_16018204 (115.1 ps, 13 sinks over 93 um) split among 4 BUFx12f_ASAP7_75t_SL
+    [INFO FLW-0876] eco route: 315 hold endpoints under 8 ps at fast, 0 setup endpoints under 0 ps at slow
+
+The session's hold, setup and slew repair, the route after it, the eco
+and final stages and the sign-off of this pass had not run when this
+record was written (23:17); they are for the next session's record.

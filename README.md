@@ -78,7 +78,8 @@ from 1,551 to 621, but 47 pins on three short, high-fanout constant-store
 nets are over the limit, which a wire-length limit does not reach. The
 eighth pass was stopped in its routing session when two clock leaves
 stayed unsplit; the ninth pass reruns the route stage with that fixed
-(`3f22c39`) and was still routing when these figures were written. None of
+(`3f22c39`), split all eight leaves, and was still in its routing session
+when these figures were written. None of
 its figures are on record yet.
 
 A release run has started from a clean checkout of `f1d92db` in an empty
