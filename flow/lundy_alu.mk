@@ -203,16 +203,18 @@ alu_final_inputs = $(alu_flow)/final.mk \
 $(eval $(call alu_stage_hash,cts,$(alu_cts_inputs),place,$(alu_layout_dont_use)))
 $(eval $(call alu_stage_hash,grt,$(alu_grt_inputs),cts))
 # Port-register groups more than 20 ps early get slower clock cells, as long
-# as their clock pins stay under 70 ps of slew at SS (the limit is 60 ps at
-# TT).
+# as their clock pins stay under 55 ps of slew at TT, where sign-off's limit
+# is 60 ps; clock pins over 55 ps at TT get a faster driver first. Judged at
+# SS against 70 ps, the ninth pass ended with 4 clock pins over 60 ps at TT
+# (worst 63.5 ps): wire slew barely falls from SS to TT.
 alu_eco_clock_tolerance = 20
-alu_eco_clock_slew = 70
+alu_eco_clock_slew = 55
 alu_eco_settings = ALU_ECO_CLOCK_TOLERANCE=$(alu_eco_clock_tolerance) ALU_ECO_CLOCK_SLEW=$(alu_eco_clock_slew)
 alu_eco_inputs = $(alu_flow)/eco_extract.tcl $(alu_flow)/eco_clock.tcl $(alu_flow)/cts_boundary.tcl \
 	$(alu_flow)/eco.tcl $(alu_flow)/eco_apply.tcl
 
 # The route stage ends with the ECO in the router's session
-# (route_eco.tcl). Hold is repaired there to 8 ps at FF: the sign-off hold
+# (route_eco.tcl). Hold is repaired there to 14 ps at FF (below): the sign-off hold
 # of the fifth pass read within 0.1 ps of this extraction, but the route
 # after the ECO moves the endpoints whose nets it routes again, and in the
 # seventh pass three constant-store endpoints went from over 3 ps to
@@ -228,6 +230,9 @@ alu_eco_inputs = $(alu_flow)/eco_extract.tcl $(alu_flow)/eco_clock.tcl $(alu_flo
 # still over the slew limit get a repeater halfway to their far loads where
 # those are over 60 um away (38 pins at SS in the fifth pass, long nets
 # across the north strip).
+# The session repairs hold at FF to 14 ps: in the ninth pass five scan-shift
+# endpoints that it had taken over 8 ps ended at -6.0 ps after the route that
+# follows (a move of 14 ps; the seventh pass's moved by up to 14.4 ps).
 # A clock leaf's split may take the worst hold slack down to -25 ps, which
 # the delay cells that follow mend (an HB2xp67 took the seventh pass's
 # worst, -13.3 ps at FF, to +11.2 ps; an HB4xp67 adds about 116 ps at SS):
@@ -239,7 +244,7 @@ alu_eco_inputs = $(alu_flow)/eco_extract.tcl $(alu_flow)/eco_clock.tcl $(alu_flo
 # 381 ps on the new route (runs/top-09-route.rst: three broadcast decode
 # nets of 150 to 190 um and one 20-load constant-store net of 123 um).
 alu_route_eco_settings = POST_DETAIL_ROUTE_TCL=$(alu_flow)/route_eco.tcl $(alu_eco_settings) \
-	ECO_ROUTE_HOLD_MARGIN=8 ECO_ROUTE_SETUP_MARGIN=0 ECO_ROUTE_CLOCK_SPAN=30 ECO_ROUTE_CLOCK_SLEW=50 ECO_ROUTE_CLOCK_HOLD_FLOOR=-25 \
+	ECO_ROUTE_HOLD_MARGIN=14 ECO_ROUTE_SETUP_MARGIN=0 ECO_ROUTE_CLOCK_SPAN=30 ECO_ROUTE_CLOCK_SLEW=50 ECO_ROUTE_CLOCK_HOLD_FLOOR=-25 \
 	ECO_ROUTE_SETUP_GUARD=5 ECO_ROUTE_SETUP_ROUNDS=8 ECO_ROUTE_REPEATER_REACH=60 \
 	ECO_ROUTE_REPEATER_CELLS='BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL' \
 	ECO_ROUTE_SLEW_LIMIT=320 ECO_ROUTE_SLEW_MARGIN=25

@@ -22,6 +22,13 @@ export ALU_TILE_DELAY_BUFFER = BUFx6f_ASAP7_75t_SL
 # clock pins over the slew limit at TT on leaves of 13 to 30 registers
 # (runs/top-07-route.rst).
 export ALU_LEAF_DELAY_BUFFER = BUFx12f_ASAP7_75t_SL
+# A leaf's chain was placed at one of its registers and drove the rest from
+# there: in the ninth pass eight chain leaves had a clock pin over 50 ps at SS
+# on the first route (up to 115.1 ps, 13 registers over 93 um), which the
+# routing session split after the route, and the re-route then moved hold by
+# up to 14 ps. The registers of a leaf now get one chain for each stretch of
+# 30 um, placed at the stretch's centre (cts_boundary.tcl).
+export ALU_LEAF_SPAN = 30
 export ALU_DELAY_STEP = 12
 
 # Register-tree leaves more than 40 ps after the median at SS are hung from

@@ -170,24 +170,96 @@ proc ::alu_boundary_groups {} {
     return $groups
 }
 
+# A leaf's registers in stretches of at most ALU_LEAF_SPAN um on each side,
+# each {pins {x y}} with the stretch's centre. A leaf's delay chain placed at
+# one of its registers drove the rest of the leaf from there: in the ninth
+# pass eight such leaves had a clock pin over 50 ps at SS on the first
+# route, up to 115.1 ps on 13 registers over 93 um, and the routing session
+# had to split them after the route (runs/top-11-route.rst). One chain a
+# stretch, each at its registers' centre, keeps every chain's last net
+# within the span, and every stretch gets the same number of buffers.
+proc ::alu_stretches {points span} {
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] < 2 || max($width, $height) <= $span} {
+        set x [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+        set y [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+        return [list [list [lmap point $points {lindex $point 0}] [list $x $y]]]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set parts [expr {int(ceil(max($width, $height) / $span))}]
+    set sorted [lsort -real -index $axis $points]
+    set low [lindex $sorted 0 $axis]
+    set length [expr {max($width, $height) / $parts}]
+    set pieces {}
+    set piece {}
+    set index 0
+    foreach point $sorted {
+        while {[lindex $point $axis] > $low + ($index + 1) * $length + 1e-6 && $index < $parts - 1} {
+            if {[llength $piece]} {
+                lappend pieces $piece
+                set piece {}
+            }
+            incr index
+        }
+        lappend piece $point
+    }
+    lappend pieces $piece
+    set found {}
+    foreach piece $pieces {
+        lappend found {*}[alu_stretches $piece $span]
+    }
+    return $found
+}
+
+proc ::alu_load_stretches {loads location} {
+    set span [expr {[info exists ::env(ALU_LEAF_SPAN)] ? $::env(ALU_LEAF_SPAN) : 0}]
+    if {[llength $loads] < 2 || $span <= 0} {
+        return [list [list $loads $location]]
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set points {}
+    foreach load $loads {
+        set inst [$block findInst [file dirname $load]]
+        if {$inst eq "NULL"} {
+            utl::error FLW 944 "boundary: no instance for $load"
+        }
+        set box [$inst getBBox]
+        lappend points [list $load [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    return [alu_stretches $points $span]
+}
+
 proc ::alu_delay_before {loads location count {cell ""}} {
     if {$cell eq ""} {
         set cell $::env(ALU_DELAY_BUFFER)
     }
-    lassign $location x y
+    set stretches [alu_load_stretches $loads $location]
     for {set i 0} {$i < $count} {incr i} {
-        set pins {}
-        foreach load $loads {
-            lappend pins {*}[get_pins $load]
+        foreach stretch $stretches {
+            lassign $stretch stretch_loads stretch_location
+            lassign $stretch_location x y
+            set pins {}
+            foreach load $stretch_loads {
+                lappend pins {*}[get_pins $load]
+            }
+            if {[llength $pins] != [llength $stretch_loads]} {
+                utl::error FLW 944 "boundary: [llength $pins] of the pins [lrange $stretch_loads 0 2] found"
+            }
+            set net [get_nets -of_objects [lindex $pins 0]]
+            insert_buffer -buffer_cell $cell -net $net -load_pins $pins \
+                -buffer_name ${::alu_skew_name}_$::alu_skew_buffers -net_name ${::alu_skew_name}_$::alu_skew_buffers \
+                -location [list $x $y]
+            incr ::alu_skew_buffers
         }
-        if {[llength $pins] != [llength $loads]} {
-            utl::error FLW 944 "boundary: [llength $pins] of the pins [lrange $loads 0 2] found"
-        }
-        set net [get_nets -of_objects [lindex $pins 0]]
-        insert_buffer -buffer_cell $cell -net $net -load_pins $pins \
-            -buffer_name ${::alu_skew_name}_$::alu_skew_buffers -net_name ${::alu_skew_name}_$::alu_skew_buffers \
-            -location [list $x $y]
-        incr ::alu_skew_buffers
+    }
+    if {[llength $stretches] > 1} {
+        incr ::alu_stretched
+        incr ::alu_stretch_chains [llength $stretches]
     }
 }
 
@@ -456,6 +528,8 @@ if {$::alu_parasitics eq "placement"} {
 # read these as globals.
 global tile_insertion tile_insertion_fast window_low window_high
 set ::alu_skew_buffers 0
+set ::alu_stretched 0
+set ::alu_stretch_chains 0
 set ::alu_skew_name [dict get {placement clk_skew global_routing clk_skew_grt extracted clk_skew_eco} $::alu_parasitics]
 set ::alu_steps {}
 set tile_insertion [alu_tile_insertion $::env(ALU_TILE_SS_LIB)]
@@ -489,3 +563,5 @@ for {set round 0} {$round < 4} {incr round} {
 
 # the balance moves the tiles a little, so the boundary is set again
 alu_boundary_rounds $groups 4
+utl::info FLW 948 [format "boundary: %d delay buffers, %d insertions on leaves over %s um split into %d stretches" \
+    $::alu_skew_buffers $::alu_stretched $::env(ALU_LEAF_SPAN) $::alu_stretch_chains]

@@ -12,10 +12,23 @@
 # footprint and pins, so no wire changes and the extracted parasitics stay
 # exact. The delay buffers ahead of the gate go first, then the gate, then
 # the buffers below it. A step that takes a clock pin of the group over
-# ALU_ECO_CLOCK_SLEW at SS, or over the group's own worst slew where that is
-# higher, is undone. Late groups cannot be made earlier
+# ALU_ECO_CLOCK_SLEW at TT is undone, and a group whose clock pins are over
+# it already is left as it is. Sign-off holds clock pins to 60 ps at TT; the
+# ninth pass judged this at SS against 70 ps, or the group's own worst where
+# that was higher, and ended with 4 clock pins over the limit at TT, worst
+# 63.5 ps at the port register u_issue/stall_event (runs/top-11-route.rst).
+# Wire slew is the same at every corner, so a wire-bound pin is barely
+# faster at TT than at SS, and the typical corner is loaded here to read it.
+# Before the groups, a register or gate clock pin over the limit at TT gets
+# a faster threshold voltage on the cell that drives it, where that cell
+# has one. Late groups cannot be made earlier
 # this way and are reported. The swaps are written to 5_2_eco_clock_swaps.tcl,
 # which eco.tcl and eco_apply.tcl read.
+# the typical corner beside the flow's two, for the clock slew at TT
+if {"typical" ni $::env(CORNERS)} {
+    set ::env(CORNERS) "$::env(CORNERS) typical"
+    set ::env(TYPICAL_LIB_FILES) "$::env(TC_NLDM_LIB_FILES) $::env(ALU_TILE_VIEWS_DIR)/lundy_tile_tt.lib"
+}
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -146,18 +159,99 @@ proc eco_slower {name} {
     return $stem$next
 }
 
+proc eco_faster {name} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem flavour]} {
+        return ""
+    }
+    set next [dict get {R L L SL SL ""} $flavour]
+    if {$next eq "" || [[ord::get_db] findMaster $stem$next] eq "NULL" || [get_lib_cells -quiet */$stem$next] eq ""} {
+        return ""
+    }
+    return $stem$next
+}
+
+# a pin's worst slew at TT in ps, from the timer's report, which gives
+# "PIN ^ MIN:MAX v MIN:MAX"
+proc eco_tt_slew {pin} {
+    sta::redirect_string_begin
+    report_slews -scenes typical -digits 3 [get_pins $pin]
+    set report [string trim [sta::redirect_string_end]]
+    if {![regexp {\^\s*[-0-9.]+:([-0-9.]+)\s+v\s*[-0-9.]+:([-0-9.]+)\s*$} $report -> rise fall]} {
+        utl::error FLW 973 "eco clock: slew report for $pin not understood: $report"
+    }
+    return [expr {max($rise, $fall)}]
+}
+
 proc eco_worst_slew {pins} {
     set worst 0.0
     foreach pin $pins {
-        set slew [sta::time_sta_ui [get_property [get_pins $pin] slew_max]]
-        set worst [expr {max($worst, $slew)}]
+        set worst [expr {max($worst, [eco_tt_slew $pin])}]
     }
     return $worst
+}
+
+# the clock pins of registers and clock gates, by the database's pin name,
+# with the cell that drives each
+proc eco_clock_sinks {} {
+    set sinks {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [eco_driver $net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] ne "CLK"} {
+                continue
+            }
+            dict set sinks [$inst getName]/CLK $driver
+        }
+    }
+    return $sinks
 }
 
 set tolerance $::env(ALU_ECO_CLOCK_TOLERANCE)
 set slew_limit $::env(ALU_ECO_CLOCK_SLEW)
 set swaps {}
+
+# clock pins over the limit at TT: the driving cell one flavour faster at a
+# time, as long as it helps
+set sinks [eco_clock_sinks]
+set over {}
+dict for {pin driver} $sinks {
+    set slew [eco_tt_slew $pin]
+    if {$slew > $slew_limit} {
+        dict lappend over $driver $pin
+    }
+}
+utl::info FLW 975 [format "eco clock: %d clock pins, %d over %s ps at TT on %d drivers" \
+    [dict size $sinks] [llength [concat {*}[dict values $over]]] $slew_limit [dict size $over]]
+dict for {driver pins} $over {
+    if {$driver eq ""} {
+        utl::warn FLW 976 "eco clock: clock pins [lrange $pins 0 2] over $slew_limit ps at TT have no driving cell"
+        continue
+    }
+    set cell [get_cells [$driver getName]]
+    set first [eco_worst_slew $pins]
+    set worst $first
+    while {$worst > $slew_limit} {
+        set old [[$driver getMaster] getName]
+        set new [eco_faster $old]
+        if {$new eq ""} {
+            break
+        }
+        replace_cell $cell $new
+        set now [eco_worst_slew $pins]
+        if {$now >= $worst} {
+            replace_cell $cell $old
+            break
+        }
+        dict set swaps [$driver getName] $new
+        set worst $now
+    }
+    utl::info FLW 975 [format "eco clock: %s (%s) drives %d clock pins over %s ps at TT, worst %.1f -> %.1f ps" \
+        [$driver getName] [[$driver getMaster] getName] [llength $pins] $slew_limit $first $worst]
+}
 set arrivals [alu_register_arrivals]
 set mean [eco_mean $arrivals]
 utl::info FLW 962 [format "eco clock: %d port-register groups, mean arrival of %d registers %.1f ps at SS" \
@@ -184,7 +278,13 @@ foreach entry [lsort -real -index 0 $order] {
     }
     set before $offset
     set count 0
-    set slew_cap [expr {max($slew_limit, [eco_worst_slew [dict keys $pins]])}]
+    set slew_cap $slew_limit
+    set group_slew [eco_worst_slew [dict keys $pins]]
+    if {$group_slew > $slew_cap} {
+        utl::info FLW 963 [format "eco clock: %s %s is %.1f ps early, left as it is: clock slew %.1f ps at TT" \
+            {*}$handle [expr {-$offset}] $group_slew]
+        continue
+    }
     foreach inst [eco_clock_cells $handle $pins] {
         while {$offset < -$tolerance / 2.0} {
             set old [[$inst getMaster] getName]
