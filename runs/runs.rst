@@ -208,3 +208,13 @@ worst hold slack at that stage, area is the placed cell area without fill.
      - 0
      - 0 (first route)
      - 4,275.5 um2 of own cells at global route (31,524 cells)
+   * - ``top-11-route``
+     - ``3f22c39``
+     - ninth pass from the eighth pass's global route: a clock leaf's split may take hold down to -25 ps
+     - routed, GDS, short sign-off (slack, electrical, clocks): slew passes; hold at FF misses on 5 scan-shift endpoints and clock slew at TT on 4 pins (63.5 ps); full sign-off lost with the build folder
+     - +24.5 ps (sign-off)
+     - 0
+     - -6.0 ps (FF, sign-off)
+     - 0
+     - 0 (router)
+     - not read (build folder lost)

@@ -180,6 +180,87 @@ split all eight leaves::
     [INFO FLW-0900] eco route: clock leaf clk_skew_grt_16018204 (115.1 ps, 13 sinks over 93 um) split among 4 BUFx12f_ASAP7_75t_SL
     [INFO FLW-0876] eco route: 315 hold endpoints under 8 ps at fast, 0 setup endpoints under 0 ps at slow
 
-The session's hold, setup and slew repair, the route after it, the eco
-and final stages and the sign-off of this pass had not run when this
-record was written (23:17); they are for the next session's record.
+The rest of the routing session, the eco and final stages and a short
+sign-off ran after this record was first written (23:17). The build
+folder of the ninth pass was then lost with the build machine, which was
+replaced between sessions, so its logs and reports are not kept; the
+figures below are those read from them in the session and noted there.
+
+Routing session, after the splits:
+
+- slew: 47 pins at the limit of 320 ps and 616 over 240 ps on the first
+  route's extraction, 215 over 240 ps after the session's repair;
+- 253 delay cells for hold, 5 repeaters (on the constant-store nets
+  ``net6929``, ``net6924``, ``net9086``, ``net9073``, ``net6937``) and 29
+  cells resized; the timing part of the session took 1,236 s;
+- 595 nets routed again, with 6,477, 805, 427, 20, 4, 4 and 0 violations
+  over the router's iterations, in 6,001 s; the route stage ended at
+  01:12 and the eco and final stages at about 01:40.
+
+Short sign-off (``signoff run signoff/lundy_alu.toml --only
+slack,electrical`` and then ``--only clocks``, signoff 1.6d):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Seventh pass (``runs/top-10-route.rst``)
+     - Ninth pass
+   * - setup, SS
+     - +9.5 ps
+     - +24.5 ps
+   * - hold, FF
+     - -3.1 ps, 3 endpoints (constant store)
+     - -6.0 ps, 5 of 12,715 endpoints, worst
+       ``u_wport_arbiter/pending[4]$_SDFF_PN0_/QN`` to
+       ``u_const_store/g_entry[2].value[14]$_DFFE_PN_/SI`` (scan shift
+       paths, in both modes)
+   * - slew (electrical)
+     - 2 pins at SS, worst 421.1 ps
+     - pass at every corner
+   * - clock-pin slew, TT
+     - pass
+     - 63.5 ps at ``u_issue/stall_event$_SDFF_PN0_/CLK`` against 60 ps,
+       4 of 4,526 pins over (both modes)
+   * - port-register skew
+     - pass
+     - pass
+
+The planned repeaters closed slew: no pin is over the limit at any corner.
+Two misses remain, both new against the seventh pass:
+
+- hold: the session repaired hold at FF to 8 ps on the first route's
+  extraction, with the clock as its splits left it; the five scan-shift
+  endpoints ended 14 ps lower after the route that follows. The split
+  leaves' new nets were judged on placement estimates there, and the
+  eco stage's threshold-voltage swaps could not take the rest back;
+- clock slew: ``stall_event`` is a port register (it captures
+  ``iss_valid``), so the clock ECO may slow its clock cells. It judged
+  clock slew at SS against 70 ps, or against the group's own worst where
+  that was higher, while sign-off holds clock pins to 60 ps at TT, and a
+  wire-bound slew is barely lower at TT than at SS (the clock leaves of
+  the fifth pass read the same at both).
+
+A full sign-off and ``make check-flat`` of this pass were started at
+01:53 in a clone of ``4e42409``; their results were lost with the build
+folder before they were read.
+
+Fix for the tenth pass (``fa614e5``)
+------------------------------------
+
+- ``flow/lundy_alu/cts_boundary.tcl``: a leaf's boundary delay chain is
+  split into stretches of at most 30 um a side (``ALU_LEAF_SPAN``), one
+  chain per stretch at its registers' centre, each as long as the leaf's
+  chain was. A chain placed at one register drove the rest of its leaf
+  from there, and those leaves were the eight that the routing session
+  had to split after the route.
+- ``flow/lundy_alu/eco_clock.tcl``: the clock ECO loads the typical corner
+  and judges clock slew at TT against 55 ps (``ALU_ECO_CLOCK_SLEW``); a
+  group already over it is left alone, and before the groups every clock
+  pin over it at TT gets a faster threshold voltage on the cell that
+  drives it where that cell has one.
+- ``ECO_ROUTE_HOLD_MARGIN`` 8 -> 14 ps, the move that the ninth pass's
+  hold misses made on the route after the session.
+
+The tenth pass rebuilds both levels from the committed files in an empty
+build folder, since the ninth pass's folder is gone.

@@ -9,7 +9,7 @@ FMAs and 16 transcendentals per cycle. Each lane is a tile (`lundy_tile`)
 with a flip-flop register file and three swizzle crossbars. The top
 (`lundy_alu`) decodes and broadcasts the bundle, holds a 16-entry constant
 store, schedules the shared write port, registers every port and serves
-AHB-Lite. The design is not signed off: the top's electrical slew and hold at FF are open.
+AHB-Lite. The design is not signed off: the top's hold at FF and clock slew at TT are open.
 
 ![The placed top: sixteen tiles in one row, broadcast groups and constant store in the north strip](runs/lundy_alu_placed.png)
 
@@ -29,7 +29,7 @@ figures are from `signoff` 1.6d with extracted parasitics.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 937.5 MHz | tile: +17.9 ps setup after leakage recovery, +7.6 ps hold at sign-off (PASS); top (seventh pass): +9.5 ps setup at SS, hold -3.1 ps at FF on 3 constant-store endpoints (open); the sixth pass had +7.5 ps and +0.5 ps | `runs/tile-09-leakage.rst`, `runs/top-10-route.rst`, `runs/top-09-route.rst` |
+| Core clock, SS 0.63 V 100 C | 937.5 MHz | tile: +17.9 ps setup after leakage recovery, +7.6 ps hold at sign-off (PASS); top (ninth pass): +24.5 ps setup at SS, hold -6.0 ps at FF on 5 scan-shift endpoints (open); the seventh pass had +9.5 ps and -3.1 ps, the sixth +7.5 ps and +0.5 ps | `runs/tile-09-leakage.rst`, `runs/top-11-route.rst`, `runs/top-10-route.rst`, `runs/top-09-route.rst` |
 | Sustained issue | 1 bundle per cycle | 1000 bundles per 1000 cycles | `lundy_alu_tb` workload run, `signoff` goals |
 | FMA latency, issue to register write | at most 11 cycles | 9 | `lundy_alu_tb` latency run |
 | Transcendental latency | at most 16 cycles | 11 | `lundy_alu_tb` latency run |
@@ -47,47 +47,35 @@ figures are from `signoff` 1.6d with extracted parasitics.
 | Static IR drop | 2% per rail (tile 0.6%, top 1.4%) | tile 0.353% (VDD), 0.229% (VSS); top 1.189%, 1.171%; sum 1.542% and 1.399% | `runs/tile-08-port-hold.rst`, `runs/top-09-route.rst` |
 | Die area goal | at most 166,000 um2 | 165,435.6 um2 | `runs/top-07-route.rst` |
 | Flat timing | the same targets | sixth pass: PASS at SS and FF in both modes, setup +2.12 ps at SS, hold +7.28 ps at SS and +2.21 ps at FF | `runs/flat-05-top-09.rst` |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 checks, recovered database); top (seventh pass): SIGNOFF OPEN on slew (2 pins at SS, worst 421.1 ps against 320 ps) and hold at FF (-3.1 ps, 3 endpoints), 27 checks pass, DRC and LVS clean | `runs/tile-09-leakage.rst`, `runs/top-10-route.rst` |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 checks, recovered database); top (seventh pass, the last full run): SIGNOFF OPEN on slew (2 pins at SS, worst 421.1 ps against 320 ps) and hold at FF (-3.1 ps, 3 endpoints), 27 checks pass, DRC and LVS clean; ninth pass, short run only: slew passes, hold at FF -6.0 ps and clock slew at TT 63.5 ps miss | `runs/tile-09-leakage.rst`, `runs/top-10-route.rst`, `runs/top-11-route.rst` |
 
 ## Status
 
 The tile's figures are from the flow of commit `582d183`
-(`runs/tile-09-leakage.rst`). The top in `build/` and on record in
-`runs/signoff.csv` is its seventh pass, with the flow of `d18bc87`
-(`runs/top-10-route.rst`); figures of the sixth pass (flow `8029341`,
-`runs/top-09-route.rst`) are named as such. The design is not signed off:
-the tile passes; the top is SIGNOFF OPEN on slew and hold.
+(`runs/tile-09-leakage.rst`). The full sign-off on record in
+`runs/signoff.csv` is the top's seventh pass, with the flow of `d18bc87`
+(`runs/top-10-route.rst`). The latest top figures are the ninth pass's
+short sign-off (slack, electrical and clocks; flow `3f22c39`,
+`runs/top-11-route.rst`). The design is not signed off: the tile passes;
+the top is open on hold at FF and clock slew at TT.
 
-The seventh pass repaired slew in the routing session to 240 ps, 25% under
-the limit, on the first route's extraction (350 drivers resized, 133
-repeaters), and gave the eco stage threshold-voltage swaps for slew
-drivers. The route after that ECO routes every net again: it left two nets
-over the limit (worst 421.1 ps at SS on a 190 um decode net that read under
-240 ps before) and three constant-store endpoints at -1.0 to -3.1 ps of
-hold at FF, which the sixth pass had met. Setup is +9.5 ps at SS, clocks,
-power, IR, DRC and LVS pass (`runs/top-10-route.rst`). Repair judged on one
-route cannot bound a full new route.
+The seventh pass ended with two slew pins (worst 421.1 ps against 320 ps)
+from the route after the in-session ECO. The eighth and ninth passes
+planned repeaters before legalization (`f1d92db`: no signal stage over
+100 um, 2,810 repeaters), and the ninth pass (route stage of `3f22c39`)
+passes slew at every corner with setup +24.5 ps at SS. It misses hold at
+FF on five scan-shift endpoints (-6.0 ps; the routing session had taken
+them over 8 ps and the route after it moved them 14 ps) and clock slew at
+TT on four clock pins (63.5 ps against 60 ps at the port register
+`u_issue/stall_event`, whose clock cells the clock ECO judged at SS).
 
-The top is being rebuilt from placement with repeaters planned before
-legalization (`f1d92db`: no signal stage over 100 um, 2,810 repeaters) and
-a hold goal of 8 ps in the routing session (`runs/top-11-route.rst`). At
-global route it has no overflow, setup +7.6 ps at SS and hold +5.3 ps at
-FF on the fitted estimate, and the repair there had 12 slew pins to mend
-instead of 708. On the first route's extraction the pins over 240 ps fell
-from 1,551 to 621, but 47 pins on three short, high-fanout constant-store
-nets are over the limit, which a wire-length limit does not reach. The
-eighth pass was stopped in its routing session when two clock leaves
-stayed unsplit; the ninth pass reruns the route stage with that fixed
-(`3f22c39`), split all eight leaves, and was still in its routing session
-when these figures were written. None of
-its figures are on record yet.
-
-A release run has started from a clean checkout of `f1d92db` in an empty
-build folder: it has built the tile (its views equal those on record, byte
-for byte, but for the dates in the GDS) and the top to global route (`3f22c39` changes
-no input of those stages, only the route stage's). The
-rest of `make signoff` (the top's route, final stages, both sign-offs and
-the checks) is for the next session; release 1.0 is not made.
+The ninth pass's build folder was lost with the build machine before its
+full sign-off was read, so its logs are not kept. The tenth pass
+(`fa614e5`) rebuilds both levels from the committed files in an empty
+build folder: a leaf's boundary delay chain splits into stretches of
+30 um before routing, the clock ECO judges clock slew at TT against
+55 ps, and the routing session repairs hold at FF to 14 ps. None of its
+figures are on record yet.
 
 Closed: the specification and review table (case D1 fixed in the RTL by a
 sequence bit on the AHB crossing, with a directed test), the reference
@@ -106,33 +94,38 @@ allows, and the IR sum across the levels.
 
 Open at the top, with their rows in `signoff/pending`:
 
-- slew on 2 pins at SS (1 at TT and FF), worst 421.1 ps at
-  `u_broadcast/place7665/A` against 320 ps (seventh pass);
-- hold at FF on 3 constant-store endpoints, worst -3.1 ps (seventh pass).
+- hold at FF on 5 scan-shift endpoints, worst -6.0 ps (ninth pass);
+- clock-pin slew at TT on 4 pins, worst 63.5 ps against 60 ps (ninth pass).
 
-Fixed this session (`bf485a7`): `write_timing_model` gave the top's `clk` a
+Fixed earlier (`bf485a7`): `write_timing_model` gave the top's `clk` a
 `max_clock_tree_path` below its `min_clock_tree_path` at FF (468.4 against
 504.3 ps); the hand-off now writes those arcs from `report_clock_latency`
 with the tiles' internal latency, and `tools/check_views.tcl` compares
 every clock-tree latency with the routed database (tried on the sixth
 pass's views: 24 at the top and 12 at the tile within 2%, and a view with
 `clk`'s FF maximum cut by a tenth fails at both levels). The views in
-`build/handoff` are still those of the sixth pass. Weaknesses not yet
+`build/handoff` were those of the sixth pass and went with the lost build
+folder. Weaknesses not yet
 fixed: the hand-off's Liberty carries no derate, and its outputs
 have the late clock-to-output table only (`doc/integration.rst`). The
 in-session ECO judges its changes on the first route's extraction with
 placement estimates on the changed nets, and the route after it routes
-every net again, so its slew repair did not hold, even with 25% margin.
+every net again, so its slew repair did not hold, even with 25% margin
+(seventh pass), and its hold repair moved by 14 ps (ninth pass).
 
-`make handoff` builds the views of the sixth pass and the recovered tile:
+`make handoff` built the views of the sixth pass and the recovered tile:
 the read-back check passes at both levels (top: 2,485 ports and 22,512
 arcs within 2%, tile: 304 ports and 3,192 arcs), every damaged-view case of
 `make check-views-cases` fails as named at both levels, and the manifest
 names commit `51c57d6` with no uncommitted change
 (`runs/top-09-route.rst`). The views are of a top that is not signed off.
 
-Not done: release 1.0 (a clean checkout's `make signoff` runs the tile and
-both top route stages, longer than one session).
+Not done: release 1.0. A `make signoff` from a clean checkout runs the
+tile, the top's route stage (about four hours) and both sign-offs, longer
+than what a session leaves after its changes; the release run begun in the
+last session was lost with the build folder. The tenth pass runs in a
+clean clone in an empty build folder, so that it can serve as the release
+run if it passes.
 
 ## Building
 
