@@ -32,6 +32,11 @@ proc ::alu_estimate {} {
         estimate_parasitics -global_routing
         global_route -start_incremental
     } else {
+        # Chain buffers are legalized before they are measured. Measured at
+        # one spot, a BUFx2 step read 14.5 ps; legalized round a crowded gate
+        # in the north strip the same chain read up to 31 ps a step, and its
+        # registers came out 100 ps late (tenth pass).
+        detailed_placement
         estimate_parasitics -placement
     }
 }
