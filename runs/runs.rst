@@ -218,3 +218,23 @@ worst hold slack at that stage, area is the placed cell area without fill.
      - 0
      - 0 (router)
      - not read (build folder lost)
+   * - ``top-12-route``
+     - ``fa614e5``
+     - tenth pass, both levels rebuilt in an empty build folder: leaf chains in stretches of 30 um, clock ECO at TT, hold goal of 14 ps
+     - global route; stopped in the first detailed route for the eleventh pass
+     - -14.6 ps (global route)
+     - -24.6 ps
+     - -14.2 ps (FF, global route)
+     - 0
+     - not routed
+     - 4,330.4 um2 of own cells at global route (31,961 cells)
+   * - ``top-12-route``
+     - ``7a15b08``
+     - eleventh pass from the clock tree: chain buffers legalized before each measurement of the balance
+     - global route; detailed route begun
+     - +23.7 ps (global route)
+     - 0
+     - -2.7 ps (FF, global route)
+     - 0
+     - not yet routed
+     - 4,285.7 um2 of own cells at global route (31,516 cells)
