@@ -190,6 +190,13 @@ gate's clock pin or the registers' own. The script works in this order:
    until its mean arrival at SS is 20 ps after or before its tile.
 #. Every other group is delayed to the tiles' mean arrival.
 
+A leaf group whose registers spread over more than 30 um gets one chain
+for each stretch of 30 um, placed at the centre of its registers, so that
+no chain drives a long leaf. The chain buffers are legalized before every
+measurement: buffers inserted at one spot beside a crowded clock gate are
+spread over several rows by the placer, and measured unlegalized such a
+chain delayed its group by twice the planned step.
+
 The windows are set on each group's mean. The registers of one group spread
 by about 25 ps, and the hold checks at the top's ports count from the mean
 arrival of all registers, so a group set by its earliest register would
