@@ -116,3 +116,22 @@ global route:
 
 The tenth pass was stopped in its first detailed route (third iteration,
 1,695 violations) at 05:22, so that the eleventh's route had the machine.
+
+Eleventh pass: route and short sign-off
+---------------------------------------
+
+First route: 12,640, 2,098, 1,501, 63, 26, 26 and 0 violations (05:23 to
+06:44). The routing session found 0 clock pins over 55 ps at TT, applied
+262 threshold-voltage swaps, split four clock leaves over 50 ps at SS (two
+register-tree leaves of 4 sinks over 111 and 115 um, none a boundary
+chain), found 1,371 hold endpoints under 14 ps at FF (worst -16.5 ps) and
+placed 386 delay cells, 10 repeaters and 35 resized cells; 870 nets were
+routed again. The eco and final stages ended at 08:27.
+
+``signoff run signoff/lundy_alu.toml --only slack,electrical,clocks``
+(signoff 1.6d, ``build/signoff/quick11``): setup +10.7 ps at SS, hold
++4.7 ps, every slew, capacitance and fanout item passes, clock-pin slew at
+most 28.5 ps at TT, port-register skew 39.3 ps. The two rows of
+``signoff/pending`` failed only because nothing failed under them, so they
+are removed. The whole sign-off (``make signoff``, DRC, LVS, IR and the
+project's checks) was started at 08:33 and had not ended at landing.

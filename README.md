@@ -92,10 +92,12 @@ timing across the hierarchy (`make check-flat` passes), leakage recovery at
 both levels with the mix held, LVS clean at both levels as far as the kit
 allows, and the IR sum across the levels.
 
-Open at the top, with their rows in `signoff/pending`:
-
-- hold at FF on 5 scan-shift endpoints, worst -6.0 ps (ninth pass);
-- clock-pin slew at TT on 4 pins, worst 63.5 ps against 60 ps (ninth pass).
+Open at the top: the eleventh pass (flow `7a15b08`, `runs/top-12-route.rst`)
+passes slack (setup +10.7 ps, hold +4.7 ps), electrical and clocks (clock
+slew 28.5 ps at TT, port-register skew 39.3 ps) in a short sign-off, and
+`signoff/pending` is empty; its whole sign-off (DRC, LVS, IR, the
+project's checks, flat timing) had not ended at this commit, so the design
+is not yet signed off.
 
 Fixed earlier (`bf485a7`): `write_timing_model` gave the top's `clk` a
 `max_clock_tree_path` below its `min_clock_tree_path` at FF (468.4 against
