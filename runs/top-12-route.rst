@@ -135,3 +135,13 @@ most 28.5 ps at TT, port-register skew 39.3 ps. The two rows of
 ``signoff/pending`` failed only because nothing failed under them, so they
 are removed. The whole sign-off (``make signoff``, DRC, LVS, IR and the
 project's checks) was started at 08:33 and had not ended at landing.
+
+The whole ``make signoff`` in the clone of ``7a15b08`` (pending rows of the
+ninth pass still in place there) ended at about 09:40: the tile gave
+SIGNOFF PASS (27 checks); the top gave SIGNOFF FAIL with 27 checks passed,
+DRC and LVS among them, and three failures: the two stale pending rows
+(nothing failed under them) and ``record`` (cell area 4,263.4 um2 against
+the 3,901.5 um2 recorded from the seventh pass in ``runs/signoff.csv``).
+``signoff --record`` to rewrite ``runs/signoff.csv`` and ``make
+signoff-checks`` were started at 10:34 and had not ended when this was
+written; the design is not yet signed off.
