@@ -53,14 +53,13 @@ First review
        hold padding.
      - Every top ``clk`` flop is clocked at one latency, equal to the
        arrival at the flops inside the tiles.
-     - The top's sign-off clocks check on the routed sixth pass: all
-       2,196 port registers lie within 53.3 ps of the mean, the worst
-       41.9 ps at SS, 37.0 ps at TT and 32.0 ps at FF, with the clock
-       leaves split in the routing session (``runs/top-09-route.rst``). The
-       fifth pass was within it too (42.9 ps at SS,
-       ``runs/top-08-route.rst``); in the fourth three chain-end registers
+     - The top's whole sign-off of the routed eleventh pass
+       (``runs/top-12-route.rst``): all 2,196 port registers lie within
+       53.3 ps of the mean, the worst 39.3 ps at SS, 33.8 ps at TT and
+       28.2 ps at FF. The sixth pass had 41.9, 37.0 and 32.0 ps
+       (``runs/top-09-route.rst``); in the fourth three chain-end registers
        sat 173 ps late (``runs/top-07-route.rst``). Met. The closure
-       issue's aim of 35 ps is not reached at SS and TT.
+       issue's aim of 35 ps is reached at TT and FF, not at SS.
    * - R4
      - medium
      - A window of plus or minus 30 ps at the top-to-tile boundary gave
@@ -72,15 +71,17 @@ First review
        ``set_driving_cell``, one corner per session. The tile's own hold
        now covers a top register clocked up to 53.3 ps either way
        (``doc/clocking.rst``).
-     - ``make check-flat`` on the routed sixth pass and the recovered tile
-       (``runs/flat-05-top-09.rst``): setup and hold met at SS and FF in
-       both modes, flat hold +7.28 ps at SS and +2.21 ps at FF, setup
-       +2.12 ps at SS (5.35 ps under the top alone). The tile's registers
-       are clocked 5.8 ps (SS) and 7.7 ps (FF) after the top's mean. The
-       hold buffers were 416 at the tree and 7 at global route
-       (``runs/top-08-route.rst``), 5,211 and 506 in the fourth pass, whose
-       flat run read -26.3 ps inside ``u_tile_7``
-       (``runs/flat-03-top-07.rst``). Met.
+     - ``make check-flat`` on the routed eleventh pass and the recovered
+       tile (``runs/flat-06-top-12.rst``): setup and hold met at SS and FF
+       in both modes, flat hold +9.94 ps at SS and +5.65 ps at FF (top
+       alone +4.67 ps at FF), setup +10.74 ps at SS. The tile's registers
+       are clocked 5.6 ps (SS) and 9.5 ps (FF) after the top's mean. The
+       hold buffers are 5,402 at the tree and 5,648 after global route,
+       counted by name at every level of the hierarchy
+       (``runs/top-12-route.rst``); the earlier records counted other
+       things and are not comparable. The sixth pass's flat run had
+       +2.21 ps at FF (``runs/flat-05-top-09.rst``), the fourth's
+       -26.3 ps inside ``u_tile_7`` (``runs/flat-03-top-07.rst``). Met.
    * - R5
      - medium
      - A credit count fixed at 8 overflowed a shallower receiver, and a

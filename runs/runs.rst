@@ -231,10 +231,10 @@ worst hold slack at that stage, area is the placed cell area without fill.
    * - ``top-12-route``
      - ``7a15b08``
      - eleventh pass from the clock tree: chain buffers legalized before each measurement of the balance
-     - global route; detailed route begun
-     - +23.7 ps (global route)
+     - routed, whole sign-off: SIGNOFF PASS (29 checks, ``signoff --record`` at ``cb6c096``); project checks and flat timing pass
+     - +10.7 ps (SS, sign-off); +23.7 ps at global route
      - 0
-     - -2.7 ps (FF, global route)
+     - +4.7 ps (FF, sign-off); -2.7 ps at global route
      - 0
-     - not yet routed
-     - 4,285.7 um2 of own cells at global route (31,516 cells)
+     - clean
+     - 4,263.4 um2 of own cells (29,977 cells without taps and fill)

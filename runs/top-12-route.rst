@@ -142,6 +142,97 @@ SIGNOFF PASS (27 checks); the top gave SIGNOFF FAIL with 27 checks passed,
 DRC and LVS among them, and three failures: the two stale pending rows
 (nothing failed under them) and ``record`` (cell area 4,263.4 um2 against
 the 3,901.5 um2 recorded from the seventh pass in ``runs/signoff.csv``).
-``signoff --record`` to rewrite ``runs/signoff.csv`` and ``make
-signoff-checks`` were started at 10:34 and had not ended when this was
-written; the design is not yet signed off.
+``signoff --record`` and ``make signoff-checks`` started at 10:34 were
+stopped by the end of that session.
+
+Eleventh pass: whole sign-off
+-----------------------------
+
+On the same build folder, in a checkout of ``cb6c096`` (the flow of
+``7a15b08``; the later commits change documents and ``signoff/pending``
+only), ``signoff run signoff/lundy_alu.toml --record -j 8`` (signoff 1.6d,
+11:20 to 12:03 UTC on 2026-12-24) gave::
+
+    SIGNOFF PASS lundy_alu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+and wrote ``runs/signoff.csv`` (commit ``f57d58d``). The tile's whole
+sign-off of the same build, run at 08:33 by ``make signoff``, gave
+SIGNOFF PASS (27 checks). Items of the top's run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - setup, func, SS
+     - +10.7 ps (``u_handshake/access_address[2]`` to ``read_data[7]``)
+   * - hold, SS / TT / FF
+     - +9.9 / +7.1 / +4.7 ps (FF: ``iss_bundle[46]`` to ``u_issue/issue_bundle[46]``)
+   * - port-register skew of ``clk``, SS / TT / FF
+     - 39.3 / 33.8 / 28.2 ps (at most 53.3 ps, 2,196 port registers); the closure aim of 35 ps is met at TT and FF and missed by 4.3 ps at SS
+   * - clock-pin slew, TT
+     - 28.5 ps at most (60 ps), 0 of 4,526 pins over
+   * - signal slew, worst corner
+     - 304.2 ps at FF (320 ps), 0 pins over at any corner
+   * - static IR drop, VDD / VSS
+     - 1.189% / 1.171% (1.4% for the top)
+   * - DRC, LVS, routing
+     - pass; the DRC deck ran on 340 of the die's 1,700 windows, and 186,371 markers in 17 rules that stock blocks break too are not judged (the command's notes); LVS: the kit has no device deck, so metal and vias were traced to the cells' pins
+   * - cell area, wire length, power
+     - 4,263.4 um2, 476,800 um, 123.0 mW
+
+``make signoff-checks`` on the same build (12:44 to 13:02): the scan,
+reset, Vt, IR-sum and counter checks, both floorplan checks on the routed
+databases, and ``make check-flat`` pass. The IR sum is 1.542% on VDD and
+1.399% on VSS (2% each). Flat timing (``runs/flat-06-top-12.rst``) meets
+setup and hold at SS and FF in both modes: setup +10.74 ps at SS, hold
++9.94 ps at SS and +5.65 ps at FF, against +4.67 ps for the top alone at
+FF.
+
+Hold-buffer count
+-----------------
+
+The figures of 2,237 and 2,286 above counted only instances named
+``hold*`` at the top of the hierarchy; the repair also names its buffers
+inside the modules (``u_broadcast/hold18299``). Counted by name at every
+level with ``openroad`` on the eleventh pass's databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - ``hold*`` at the top
+     - ``*/hold*`` in modules
+     - all
+     - cells of master ``HB*``
+   * - ``4_cts.odb``
+     - 2,235
+     - 3,167
+     - 5,402
+     - 5,359
+   * - ``5_1_grt.odb``
+     - 2,246
+     - 3,402
+     - 5,648
+     - 5,604
+   * - ``6_final.odb``
+     - 2,246
+     - 3,402
+     - 5,648
+     - 5,779
+
+The routing session's delay cells carry other names, so they are in the
+last column only. The tenth pass's databases are not kept; its figures
+above are the top-level names alone. The counts of the earlier passes in
+their records are not comparable with these.
+
+Release run
+-----------
+
+A clean clone of ``cb6c096`` runs ``make signoff`` in an empty build folder
+from 11:20 UTC. Its tile synthesis, floorplan and placement and the
+top's placement and clock tree are byte for byte those of this build
+(``1_2_yosys.v``, ``3_place.odb``, ``4_cts.odb``, and the tile's
+``6_final.def`` and ``6_final.v``); its checkout was brought to ``f57d58d``
+(``runs/signoff.csv`` and ``doc/vt_report.rst`` only) before its sign-off
+stage.
