@@ -8,26 +8,38 @@ power it, time its ports and drive its resets and scan. The bundle encoding
 and the execution rules are in :doc:`spec`, and the ports and registers in
 :doc:`interface`.
 
-The macro is not signed off. The tile passes sign-off after its leakage
-recovery (``runs/tile-09-leakage.rst``). The top's figures are from its
-sixth pass (``runs/top-09-route.rst``), which adds an ECO in the router's
-session and recovers leakage in the final stage. Its sign-off (signoff
-1.6d, ``build/signoff/lundy_alu/report.json``) ends OPEN: slack, clocks,
-IR, DRC and LVS pass, and the electrical check is open on signal slew
-(`Open items`_). Figures that are still the fifth pass's
-(``runs/top-08-route.rst``) are marked as such where they appear. The
-outline, the pin map, the power pins and the keep-outs come from floorplan
-scripts that neither pass changes (``flow/lundy_alu/geometry.tcl``,
-``pins.tcl`` and ``pdn.tcl``).
+The figures are those of one build, described in ``runs/top-12-route.rst``.
+The tile was rebuilt from the committed files in an empty build folder
+(flow of ``00c4462``) and passes sign-off after its leakage recovery. The
+top's figures are from its eleventh pass, which reran the top from the
+clock tree with the flow of ``7a15b08``. The top's whole sign-off (signoff
+1.6d, ``signoff run --record`` in a checkout of ``cb6c096``,
+``build/signoff/lundy_alu/report.json``) gives SIGNOFF PASS with 29 checks
+passed, and the tile's sign-off of the same build (``make signoff`` at
+``7a15b08``) gives SIGNOFF PASS with 27. The project's scan, reset, Vt, IR,
+counter and floorplan checks pass on both routed databases, and flat timing
+across the hierarchy meets setup and hold in both modes, with a worst setup
+of +10.74 ps at SS and a worst hold of +5.65 ps at FF
+(``runs/flat-06-top-12.rst``).
+
+The macro is not yet signed off from a clean checkout. The build above was
+not made by one ``make signoff``, because the top's clock-tree stage was
+changed and rerun in it. A release run (``make signoff`` in a clean clone
+of ``cb6c096``, in an empty build folder) is in progress, and until it ends
+with SIGNOFF PASS at both levels release 1.0 is not made (`Open items`_).
+Figures that are still those of an earlier pass are marked with their pass
+where they appear. The outline, the pin map, the power pins and the
+keep-outs come from floorplan scripts that no later pass changes
+(``flow/lundy_alu/geometry.tcl``, ``pins.tcl`` and ``pdn.tcl``).
 
 Views
 -----
 
 ``make handoff`` writes the views into ``build/handoff``, with a
 ``MANIFEST`` that gives every file's SHA-256, its source and run, and each
-level's database and sign-off verdict. The views of the sixth pass are
-built, and their ``MANIFEST`` gives the top's verdict as OPEN and the
-tile's as PASS (``runs/top-09-route.rst``).
+level's database and sign-off verdict. The views of the eleventh pass are
+built at commit ``7fb1bfc`` with no uncommitted change, and their
+``MANIFEST`` lists 20 files and gives the verdict of both levels as PASS.
 
 .. list-table::
    :header-rows: 1
@@ -66,32 +78,35 @@ tile's as PASS (``runs/top-09-route.rst``).
      - ``doc/vt_report.rst``
      - the Vt mix and leakage of each level (`Vt mix and leakage`_)
 
-Sign-off extracts one set of parasitics for all three corners (80.85 pF of
-wire capacitance at each in the sixth pass), so the three SPEF files of a
+Sign-off extracts one set of parasitics for all three corners (84.49 pF of
+wire capacitance at each in the eleventh pass), so the three SPEF files of a
 level are identical.
 
 ``tools/check_views.tcl`` reads the LEF and Liberty back in a fresh session,
-places the macro alone in a die of its own and times its ports. On the sixth
-pass it found LEF and Liberty pins for all 2,485 ports, and its 22,512 arcs
-over the three corners (7,504 at each) differed by at most 0.0001% (on arcs
-over 1 ps) from the routed database timed the same way with sign-off's
-parasitics. Each hand-off SDC gives the same worst setup and hold slack on
-the routed database as the project's SDC at SS, TT and FF
-(``runs/top-09-route.rst``).
+places the macro alone in a die of its own and times its ports. On the
+eleventh pass it found LEF and Liberty pins for all 2,485 ports, its 22,512
+arcs over the three corners (7,504 at each) differed by at most 0.0001% (on
+arcs over 1 ps) from the routed database timed the same way with sign-off's
+parasitics, and its 24 clock-tree latencies were within 2.0% of the routed
+database. The tile's views passed the same check with 304 ports, 3,192 arcs
+and 12 latencies. Each hand-off SDC gives the same worst setup and hold
+slack on the routed database as the project's SDC at SS, TT and FF.
 
-DRC and LVS of the sixth pass are clean as far as the kit's decks go
-(``runs/top-09-route.rst``). The DRC deck ran 258 rules on
-340 of the die's 1,700 windows. LVS traces metal to pins only, because the
-kit has no LVS deck (``runs/top-04-route.rst``).
+DRC and LVS of the eleventh pass are clean as far as the kit's decks go
+(``runs/top-12-route.rst``). The DRC deck ran 258 rules on 340 of the die's
+1,700 windows, and 186,371 markers in 17 rules that stock blocks break too
+are not judged. The kit has no LVS deck, so LVS traces the metal and vias
+of the GDS to the cells' pins and extracts no device. It finds no short, no
+open on any of the 31,991 nets and a label on every one of the 2,487 pins.
 
 Outline
 -------
 
 The macro is a 6:1 rectangle derived by ``flow/lundy_alu/geometry.tcl`` from
-the tile's view, the channels, the strips and the edge margin. The figures
-were read from the fifth pass's hand-off LEF and routed layout, and are the
-same as the fourth pass's. The sixth pass's sign-off gives the same die
-(996.3 x 166.05 um).
+the tile's view, the channels, the strips and the edge margin. The tile
+origins were read from the fifth pass's routed layout. The eleventh pass's
+hand-off LEF and sign-off give the same die and core, and its floorplan
+check gives the same tiles, channels and strips.
 
 .. list-table::
    :header-rows: 1
@@ -123,12 +138,12 @@ M4 and M5 track origins to keep the pins on track. Pins on M5 are 0.024 um
 wide and 0.240 um deep, and pins on M4 are 0.240 um deep and 0.024 um wide.
 Adjacent pins are never closer than 0.096 um.
 
-The positions below were read from the fifth pass's hand-off LEF and are
-the same as the fourth pass's. The sixth pass's LEF has the same 2,487
-pins, and the end pins of each group that were checked in it (``clk``,
-``hclk``, ``iss_valid``, ``iss_bundle[95]``, ``ld_lane_mask[0]`` and
-``[15]``, ``scan_in[87]`` and ``scan_out[87]``) are at the same positions.
-The east edge has no pins.
+The positions below were read from the fifth pass's hand-off LEF. The
+eleventh pass's hand-off LEF has the same 2,487 pins, and the end pins of
+each group that were checked in it (``clk``, ``hclk``, ``iss_valid``,
+``iss_bundle[95]``, ``ld_lane_mask[0]`` and ``[15]``, ``ld_valid``,
+``scan_out[86]``, ``scan_in[87]`` and ``scan_out[87]``) are at the same
+positions. The east edge has no pins.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +256,7 @@ tiles' pins. Sign-off feeds each rail along every one of its M9 straps, so
 the figures assume that the GPU top level holds the whole length of every
 strap at the supply. The drop in the GPU top level's own grid, up to the
 straps, is outside the block's 2%. The drop is computed at the workload's
-power at TT (121.8 mW for the macro in the sixth pass's sign-off).
+power at TT (123.0 mW for the macro in the eleventh pass's sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -251,22 +266,20 @@ power at TT (121.8 mW for the macro in the sixth pass's sign-off).
      - Top
      - Sum (limit 2%)
    * - VDD
-     - 0.3529%
-     - 1.1889%
-     - 1.5418%
+     - 0.353%
+     - 1.189%
+     - 1.542%
    * - VSS
-     - 0.2289%
-     - 1.1706%
-     - 1.3995%
+     - 0.229%
+     - 1.171%
+     - 1.399%
 
-The tile's figures are from the recovered tile's sign-off report
-(``build/signoff/lundy_tile/report.json``) and equal those of
-``runs/tile-08-port-hold.rst``. The top's are from the sixth pass's
-sign-off report (``runs/top-09-route.rst``), in which both
-rails pass the top's 1.4% with the worst drop at ``u_tile_15`` (8.32 mV on
-VDD, 8.19 mV on VSS). They equal the fifth pass's. No ``make check-ir`` is
-found in the sixth pass's logs, so the sums were added by hand, and they
-equal those of ``runs/top-09-route.rst``.
+The figures are those of ``make check-ir`` (``tools/ir_sum.py``) on the
+eleventh pass's build, which adds the drops of the tile's and the top's
+sign-off reports (``build/signoff/lundy_tile/report.json`` and
+``build/signoff/lundy_alu/report.json``) and passes. Both rails pass the
+top's 1.4% with the worst drop at ``u_tile_15`` (8.32 mV on VDD, 8.19 mV on
+VSS), and both pass the tile's 0.6% (``runs/top-12-route.rst``).
 
 Keep-outs and routing layers
 ----------------------------
@@ -285,7 +298,7 @@ Keep-outs and routing layers
    * - supply pins
      - M9 (sign-off limit for supply pins)
 
-The routed layout of the sixth pass has signal wire on M2 to M7 and none on
+The routed layout of the eleventh pass has signal wire on M2 to M7 and none on
 M8 or M9 (sign-off's wire lengths). Every layer from M1 to M9 is therefore
 taken inside the outline, and the GPU top level must treat the whole outline
 as a routing blockage on M1 to M9 except for its connections to the M9
@@ -322,15 +335,14 @@ that needs the core domain then ends with ERROR after 16 ``hclk`` cycles.
 
 The clock pins drive the block's own trees. The insertion delay below is
 the clock arrival at the registers, midway between early and late, counted
-from the edge at the pin, on the routed sixth pass with sign-off's
+from the edge at the pin, on the routed eleventh pass with sign-off's
 extracted parasitics. The SS and FF figures are from flat timing
-(``runs/flat-05-top-09.rst``), whose top means equal the final stage's
-report (``6_final_top.rpt``). The TT means of the top's registers are from
-the sixth pass's sign-off report (``runs/top-09-route.rst``),
-which gives no range. Flat timing timed SS and FF only. The top's own
-registers set the reference for the port budgets in `Port timing`_. The
-tiles' registers are listed because the block balances the top's registers
-to them.
+(``runs/flat-06-top-12.rst``), whose top means equal those of the sign-off
+report. The TT means of the top's registers are from the eleventh pass's
+sign-off report (``build/signoff/lundy_alu/report.json``), which gives no
+range. Flat timing timed SS and FF only. The top's own registers set the
+reference for the port budgets in `Port timing`_. The tiles' registers are
+listed because the block balances the top's registers to them.
 
 .. list-table::
    :header-rows: 1
@@ -341,38 +353,54 @@ to them.
      - Tile registers, mean (range)
    * - ``clk``
      - SS
-     - 794.1 ps (752.2 to 849.3 ps, 4,359 registers)
-     - 800.0 ps (760.1 to 826.1 ps, 44,000 registers)
+     - 830.1 ps (790.7 to 862.7 ps, 4,359 registers)
+     - 835.7 ps (797.9 to 863.0 ps, 44,000 registers)
    * - ``clk``
      - TT
-     - 633.0 ps
+     - 661.0 ps
      - not recorded
    * - ``clk``
      - FF
-     - 548.2 ps (516.2 to 576.7 ps)
-     - 555.9 ps (518.6 to 584.4 ps)
+     - 572.1 ps (543.8 to 601.1 ps)
+     - 581.7 ps (546.8 to 609.9 ps)
    * - ``hclk``
      - SS
-     - 108.2 ps (98.9 to 113.5 ps, 167 registers)
+     - 107.8 ps (98.9 to 112.8 ps, 167 registers)
      - none
    * - ``hclk``
      - TT
-     - 82.2 ps
+     - 81.9 ps
      - none
    * - ``hclk``
      - FF
-     - 69.1 ps (63.5 to 73.1 ps)
+     - 68.8 ps (63.6 to 72.5 ps)
      - none
 
 The hand-off Liberty also carries ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on ``clk`` and ``hclk``, which
-``tools/check_views.tcl`` does not compare, because it times the views with
-propagated clocks. In the sixth pass's hand-off Liberty the rising-edge
-figures of ``clk`` at FF are 504.3 ps for the minimum and 468.4 ps for the
-maximum, the maximum below the minimum and
-both below the earliest register in the table. The macro should therefore be
-timed with propagated clocks, and its insertion delay taken from the table
-above.
+``max_clock_tree_path`` arcs on ``clk`` and ``hclk``. They are written from
+``report_clock_latency`` with the tiles' internal latency and without
+derates, and ``tools/check_views.tcl`` compares every one of them with the
+routed database. The rising-edge figures of the eleventh pass's views are
+given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS, min / max
+     - TT, min / max
+     - FF, min / max
+   * - ``clk``
+     - 764.2 / 859.5 ps
+     - 609.4 / 696.6 ps
+     - 530.6 / 611.8 ps
+   * - ``hclk``
+     - 80.1 / 98.7 ps
+     - 63.2 / 77.3 ps
+     - 54.6 / 66.3 ps
+
+The port budgets are counted from the mean arrival in the first table, not
+from these arcs.
 
 Port timing
 -----------
@@ -382,13 +410,16 @@ comes from a flip-flop next to its pin. The SDC counts every budget from the
 mean clock arrival at the top's own registers, which the sign-off procedure
 ``at_mean_arrival`` gives as the register nearest that mean. The tiles'
 registers are not in that mean. Sign-off picks the register at each corner
-(in the sixth pass ``u_const_store/g_entry[0].value[29]$_DFFE_PN_/CLK`` at
-SS, ``u_const_store/g_entry[11].value[49]$_DFF_P_/CLK`` at TT and
-``u_load_return/g_lane[12].lane_data[9]$_DFF_P_/CLK`` at FF for ``clk``,
-and ``u_ahb_slave/hrdata[16]$_DFF_P_/CLK`` for ``hclk``). The hand-off SDC
-names the TT register for all three corners. Every one of the 2,196 ``clk``
-port registers must be clocked within 53.3 ps of the mean. In the sixth
-pass the worst is 41.9 ps at SS, 37.0 ps at TT and 32.0 ps at FF.
+(in the eleventh pass ``u_load_return/g_lane[11].lane_data[11]$_DFF_P_/CLK``
+at SS, ``u_const_store/g_entry[0].value[34]$_DFF_P_/CLK`` at TT and
+``u_export/g_lane[9].lane_data[56]$_SDFF_PN0_/CLK`` at FF for ``clk``, and
+``u_ahb_slave/hrdata[16]$_DFF_P_/CLK`` for ``hclk``). The hand-off SDC of
+each mode is written with all three corners loaded and names one register
+for all three (in ``func``, ``u_const_store/g_entry[5].value[15]$_DFFE_PN_/CLK``
+for ``clk`` and ``u_ahb_slave/hrdata[16]$_DFF_P_/CLK`` for ``hclk``). Every
+one of the 2,196 ``clk`` port registers must be clocked within 53.3 ps of
+the mean. In the eleventh pass the worst is 39.3 ps at SS, 33.8 ps at TT
+and 28.2 ps at FF.
 
 An input budget is the time the outside may take after that arrival, and an
 output budget the time the outside needs before the next one. The minimum
@@ -454,70 +485,70 @@ valid by its latest time and holds until its earliest. The block keeps its
      - Input and output, earliest
    * - issue
      - SS
-     - 1,274.1
-     - 1,380.8
-     - 794.1
+     - 1,310.1
+     - 1,416.7
+     - 830.1
    * - load return
      - SS
-     - 1,224.1
-     - 1,430.8
-     - 794.1
+     - 1,260.1
+     - 1,466.7
+     - 830.1
    * - export
      - SS
-     - 1,324.1
-     - 1,330.8
-     - 794.1
+     - 1,360.1
+     - 1,366.7
+     - 830.1
    * - issue
      - TT
-     - 1,113.0
-     - 1,219.7
-     - 633.0
+     - 1,141.0
+     - 1,247.7
+     - 661.0
    * - load return
      - TT
-     - 1,063.0
-     - 1,269.7
-     - 633.0
+     - 1,091.0
+     - 1,297.7
+     - 661.0
    * - export
      - TT
-     - 1,163.0
-     - 1,169.7
-     - 633.0
+     - 1,191.0
+     - 1,197.7
+     - 661.0
    * - issue
      - FF
-     - 1,028.2
-     - 1,134.9
-     - 548.2
+     - 1,052.1
+     - 1,158.8
+     - 572.1
    * - load return
      - FF
-     - 978.2
-     - 1,184.9
-     - 548.2
+     - 1,002.1
+     - 1,208.8
+     - 572.1
    * - export
      - FF
-     - 1,078.2
-     - 1,084.9
-     - 548.2
+     - 1,102.1
+     - 1,108.8
+     - 572.1
    * - AHB-Lite
      - SS
-     - 1,708.2
-     - 2,508.2
-     - 108.2
+     - 1,707.8
+     - 2,507.8
+     - 107.8
    * - AHB-Lite
      - TT
-     - 1,682.2
-     - 2,482.2
-     - 82.2
+     - 1,681.9
+     - 2,481.9
+     - 81.9
    * - AHB-Lite
      - FF
-     - 1,669.1
-     - 2,469.1
-     - 69.1
+     - 1,668.8
+     - 2,468.8
+     - 68.8
 
 The latest input is the mean arrival plus the budget, the latest output the
 mean arrival plus the period less the budget, and the earliest time is the
-mean arrival. The table uses the sixth pass's mean arrivals from its
-sign-off report (794.1, 633.0 and 548.2 ps for ``clk``, 108.2, 82.2 and
-69.1 ps for ``hclk``).
+mean arrival. The table uses the eleventh pass's mean arrivals from its
+sign-off report (830.1, 661.0 and 572.1 ps for ``clk``, 107.8, 81.9 and
+68.8 ps for ``hclk``).
 
 The hand-off Liberty is written from the flow's constraints, in which
 ``scan_en`` is free, so one view serves both modes. It models each port by
@@ -527,8 +558,9 @@ constraint, and every output a clock-to-output table against its load. The
 ``hprot``, ``htrans[0]`` and ``iss_bundle[95:91]``) have no arc. The worst
 arcs of each interface are given below in ps against the clock edge at the
 pin, so a negative setup lets the input arrive after that edge. They were
-read from the fifth pass's Liberty and have not yet been read again from the
-sixth pass's views.
+read from the eleventh pass's hand-off Liberty (``build/handoff/lundy_alu``),
+as the larger of the rise and fall figures, with the clock-to-output table
+interpolated at 4 fF.
 
 .. list-table::
    :header-rows: 1
@@ -538,54 +570,59 @@ sixth pass's views.
      - Hold, SS / TT / FF
      - Clock to output at 4 fF, SS / TT / FF
    * - issue
-     - -374.5 / -341.3 / -320.2
-     - 616.5 / 518.7 / 468.1
-     - 997.9 / 786.4 / 673.7
+     - -398.1 / -363.7 / -346.3
+     - 638.6 / 536.7 / 483.5
+     - 1,090.6 / 835.9 / 700.5
    * - load return
-     - -270.4 / -199.1 / -165.7
-     - 628.8 / 512.3 / 452.0
-     - 1,062.5 / 835.8 / 714.4
+     - -346.5 / -271.5 / -232.8
+     - 647.3 / 530.4 / 469.5
+     - 1,140.7 / 887.7 / 751.8
    * - export
-     - -491.6 / -422.1 / -391.4
-     - 552.1 / 467.0 / 428.2
-     - 980.7 / 762.9 / 644.2
+     - -515.8 / -443.6 / -411.1
+     - 591.1 / 494.4 / 447.1
+     - 1,041.8 / 796.9 / 674.9
    * - AHB-Lite
-     - 268.4 / 178.2 / 131.5
-     - 22.9 / 22.5 / 27.1
-     - 244.9 / 175.9 / 138.1
+     - 347.3 / 224.7 / 157.7
+     - 11.1 / 16.3 / 23.9
+     - 260.0 / 184.7 / 142.9
    * - ``clk`` chains
-     - -360.0 / -295.0 / -267.4
-     - 590.1 / 505.0 / 462.7
-     - 1,269.9 / 1,025.8 / 889.4
+     - -368.4 / -313.7 / -290.4
+     - 597.3 / 511.4 / 474.5
+     - 1,363.1 / 1,071.9 / 909.5
    * - ``hclk`` chain
-     - 75.9 / 69.4 / 66.7
-     - -13.2 / -27.1 / -30.8
-     - 401.0 / 312.4 / 260.5
+     - 147.9 / 124.9 / 104.0
+     - -116.1 / -97.3 / -78.8
+     - 445.3 / 329.6 / 260.5
 
 The Liberty is written as ``write_timing_model`` times the block, with no
 derate and no driving cell, so it reads looser than sign-off. In the fifth
-pass at SS it let ``ld_valid`` arrive 1,337.1 ps after the launching edge at
-the pin, while sign-off, with its derates, driver and 30 ps uncertainty,
-needed it by 1,204.7 ps. The GPU top level must apply its own derates and
-uncertainty to the macro's arcs. Each output has a single clock-to-output
-table, the late one, so a hold check at the receiving register must use the
-earliest output time above rather than the Liberty.
+pass at SS, for example, it let ``ld_valid`` arrive 1,337.1 ps after the
+launching edge at the pin, while sign-off, with its derates, driver and
+30 ps uncertainty, needed it by 1,204.7 ps. The GPU top level must apply its
+own derates and uncertainty to the macro's arcs. Each output has a single
+clock-to-output table, the late one, so a hold check at the receiving
+register must use the earliest output time above rather than the Liberty.
 
-Every input and output meets its budget in the sixth pass. The worst setup
-path is still ``ld_valid`` to the clock-gate enable of load-return lane 15
-(``u_load_return/g_lane[15].u_lane_gate/u_icg/ENA``), at +7.5 ps at SS
-after a repeater on its stage across the north strip
-(``runs/top-09-route.rst``). The fifth pass missed it by 19.1 ps.
+Every input and output meets its budget in the eleventh pass
+(``build/signoff/lundy_alu/report.json``). At TT and FF the worst setup
+path is ``ld_valid`` to the clock-gate enable of load-return lane 0
+(``u_load_return/g_lane[0].u_lane_gate/u_icg/ENA``), at +134.5 ps and
++193.8 ps. At SS the worst setup path is inside the AHB handshake
+(+10.7 ps), and the worst path to the same enable has +13.4 ps in the
+leakage recovery's timing (``doc/vt_report.rst``). The worst output setup is
++59.5 ps at SS (``scan_out[86]``), the worst hold is +4.7 ps at FF from
+``iss_bundle[46]`` and the worst output hold is +20.2 ps at FF
+(``ex_data[490]``).
 
 ``rst_n`` is asynchronous. It is bounded inside the block to one core
 period from the pin to its synchronizer and has no hold check, so the GPU
 top level needs no timing on it. ``scan_en`` is held constant by case
 analysis in both modes, so no path from it is timed, and it must be
 changed only between shift and capture with time for it to settle through
-the block. That time has not been signed off. The only figure so far is
-the fifth pass's hand-off Liberty setup arc on ``scan_en``, by which a
-change must reach the pin 5,521 ps before the ``clk`` edge at SS (4,499 ps
-at TT and 4,003 ps at FF).
+the block. That time has not been signed off. The only figure is the
+hand-off Liberty's setup arc on ``scan_en``, by which in the eleventh pass
+a change must reach the pin 5,550 ps before the ``clk`` edge at SS
+(4,515 ps at TT and 4,011 ps at FF).
 
 Resets
 ------
@@ -594,9 +631,13 @@ Resets
 are independent. Every flip-flop with a reset uses a synchronous reset, so
 each reset must be held for at least four cycles of its clock with the
 clock running. Outputs are unknown at
-power-up until the clock has run through a reset. The top's ``scan_out``
-ports are known after reset in functional mode on the sixth pass
-(``make check-reset-top``, ``runs/top-09-route.rst``).
+power-up until the clock has run through a reset. On the eleventh pass
+``make check-reset-top`` starts the routed top from all X, with the tiles
+as black boxes, and after four edges of reset finds ``iss_ready``,
+``ld_ready``, ``ex_valid``, ``hreadyout``, ``hresp`` and the top's
+``scan_out[87:80]`` known. ``make check-reset-tile`` finds the tile's
+``ex_valid`` and ``scan_out`` known in the same way
+(``runs/top-12-route.rst``).
 
 ``rst_n`` may be asserted and released at any time. Let edge ``R`` be the
 first ``clk`` edge that samples ``rst_n`` high.
@@ -715,7 +756,7 @@ run with ``scan_en`` at 0 and are timed as ``func``.
    * - 7, the top's
      - ``scan_in[86:80]``, ``scan_out[86:80]``
      - ``clk``
-     - 4,359 in all, about 623 each
+     - 620 to 624, 4,359 in all
      - south, centre
    * - 1, the top's
      - ``scan_in[87]``, ``scan_out[87]``
@@ -723,15 +764,14 @@ run with ``scan_en`` at 0 and are timed as ``func``.
      - 167
      - south, west end
 
-The tile chains are from ``runs/tile-08-port-hold.rst``, whose flow files
-the recovered tile repeats. The top's eight chains held 4,526 scan
-flip-flops in the fourth pass (``make check-scan-top``,
-``runs/top-07-route.rst``). On the sixth pass ``make check-scan-top`` shifts
-the same 88 chains and 4,526 flip-flops, 4,359 on ``clk`` and 167 on
-``hclk`` (``runs/top-09-route.rst``). The kit's scan flip-flop
-has only an inverting output, which feeds the next scan input, so the data
-inverts from each flip-flop to the next and the pattern generator must be
-told so. No chain ends on the first stage of a synchronizer.
+The lengths are those of the eleventh pass's build
+(``runs/top-12-route.rst``). ``make check-scan-tile`` shifts the tile's five
+chains (550, 550, 550, 549 and 551 flip-flops), and ``make check-scan-top``
+shifts all 88 chains of the top with 4,526 flip-flops, 4,359 on ``clk`` in
+chains 80 to 86 (622, 623, 624, 620, 624, 623 and 623) and 167 on ``hclk``
+in chain 87. The kit's scan flip-flop has only an inverting output, which
+feeds the next scan input, so the data inverts from each flip-flop to the
+next and the pattern generator must be told so. No chain ends on the first stage of a synchronizer.
 
 Vt mix and leakage
 ------------------
@@ -755,33 +795,38 @@ least 30% at each level.
      - 12.4%
      - 81.9%
      - 59.20 uW
-     - ``runs/tile-09-leakage.rst``
+     - ``doc/vt_report.rst``
    * - top, own cells
-     - 18.6%
-     - 36.0%
-     - 45.3%
-     - 118.41 uW
-     - ``runs/top-09-route.rst``
+     - 6.2%
+     - 15.9%
+     - 77.9%
+     - 90.66 uW
+     - ``doc/vt_report.rst``
 
 The tile's figures are after its leakage recovery, which left the 6,939
 cells on its port paths as they were, so its Liberty views and LEF are
 byte-identical to those before the recovery. The top's figures are those of
-the sixth pass after the recovery in its final stage, which kept 587 swaps
-and took the top's own leakage from 121.05 to 118.41 uW. Most batches were
-undone on hold at FF, and the budget of timing checks ran out before the
-cells with most room (``runs/top-09-route.rst``). A recovery trial on a
-copy of the fifth pass had reached 17.2% SLVT. The macro's leakage at TT is
-about 1.07 mW (sixteen tiles and the top's own cells). The Vt figures of
-both levels and the paths that still need SLVT are in the
-:doc:`Vt report <vt_report>`.
+the eleventh pass after the recovery in its final stage, which swapped
+10,958 cells and took the top's own leakage from 129.94 to 90.66 uW and its
+SLVT share from 18.5% to 6.2%. The macro's leakage at TT is about 1.04 mW
+(sixteen tiles and the top's own cells). The Vt figures of both levels and
+the paths that still need SLVT are in the :doc:`Vt report <vt_report>`.
 
 Open items
 ----------
 
-The top's sign-off of the sixth pass (signoff 1.6d,
-``build/signoff/lundy_alu/report.json``) ends OPEN on the electrical check
-alone, and ``signoff/pending`` keeps only the top's slew row. Slack and
-clocks pass with these margins.
+- The release run, ``make signoff`` in a clean clone of ``cb6c096`` in an
+  empty build folder, has not ended, and release 1.0 is not made. Until the
+  release run gives SIGNOFF PASS at both levels, the macro is not signed
+  off from a clean checkout.
+- The closure aim of 35 ps of ``clk`` port-register skew is met at TT
+  (33.8 ps) and FF (28.2 ps) and missed at SS (39.3 ps). The sign-off limit
+  of 53.3 ps is met at every corner.
+- The hand-off Liberty carries no derate, and its outputs have the late
+  clock-to-output table only (`Port timing`_).
+
+The margins of the eleventh pass's sign-off are given below
+(``build/signoff/lundy_alu/report.json``, ``runs/top-12-route.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -792,47 +837,36 @@ clocks pass with these margins.
      - FF
      - Limit
    * - setup slack
-     - +7.5 ps
-     - +118.0 ps
-     - +179.8 ps
+     - +10.7 ps
+     - +134.5 ps
+     - +193.8 ps
      - 0
    * - hold slack
-     - +7.3 ps
-     - +3.0 ps
-     - +0.5 ps
+     - +9.9 ps
+     - +7.1 ps
+     - +4.7 ps
      - 0
    * - ``clk`` port-register skew
-     - 41.9 ps
-     - 37.0 ps
-     - 32.0 ps
+     - 39.3 ps
+     - 33.8 ps
+     - 28.2 ps
      - 53.3 ps
    * - clock slew
      - not checked
-     - 52.0 ps
+     - 28.5 ps
      - not checked
      - 60 ps
-   * - signal slew, pins over
-     - 20
-     - 1
-     - 9
-     - none over 320 ps
+   * - signal slew, worst pin
+     - 291.2 ps
+     - 291.0 ps
+     - 304.2 ps
+     - 320 ps, no pin over
 
-The worst setup endpoint is the lane 15 load-return clock-gate enable
-(``u_load_return/g_lane[15].u_lane_gate/u_icg`` ENA, from ``ld_valid``),
-and the worst hold path, at FF, runs from ``iss_bundle[49]`` to
-``u_issue/issue_bundle[49]``. At SS and TT the worst hold is on a scan
-input of the export lanes (``u_export/g_lane[6].lane_data``). The setup
-figures are those of ``func``, and hold is the same in both modes.
-
-- Signal slew is over 320 ps on 20 pins at SS, worst 381.4 ps at
-  ``u_broadcast/place7529/A``, on long nets across the north strip. The
-  in-session ECO judged its repeaters on the first route's extraction, and
-  the router in that session routes every net again
-  (``runs/top-09-route.rst``).
-- The Liberty arc figures in `Port timing`_ and the ``scan_en`` setup
-  figure are still the fifth pass's.
-
-Flat timing of both levels passes on the sixth pass
-(``runs/flat-05-top-09.rst``), with a worst setup of +2.12 ps at SS and a
-worst hold of +2.21 ps at FF, and hold inside the tiles meets. The TT
-insertion delay of the tiles' registers has not been recorded.
+The worst setup path at SS runs from ``u_handshake/access_address[2]`` to
+``u_handshake/read_data[7]``, and at TT and FF it ends at the lane 0
+load-return clock-gate enable (``u_load_return/g_lane[0].u_lane_gate/u_icg``
+ENA, from ``ld_valid``). The worst hold path, at FF, runs from
+``iss_bundle[46]`` to ``u_issue/issue_bundle[46]``. At SS and TT the worst
+hold is on a scan input of the export lanes
+(``u_export/g_lane[1].lane_data[21]``). The setup figures are those of
+``func``, and hold is the same in both modes.

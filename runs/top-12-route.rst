@@ -226,6 +226,22 @@ last column only. The tenth pass's databases are not kept; its figures
 above are the top-level names alone. The counts of the earlier passes in
 their records are not comparable with these.
 
+Hand-off views
+--------------
+
+``make handoff HANDOFF_CORES=3`` on the same build (13:54 to 14:06) wrote
+20 files to ``build/handoff`` with a ``MANIFEST`` naming commit
+``7fb1bfc``, no uncommitted change, and PASS for both levels' sign-off
+reports. The read-back check::
+
+    PASS: 2485 ports with LEF and Liberty pins, 22512 arcs and 24 clock-tree latencies within 2.0% of the routed database
+    PASS: 304 ports with LEF and Liberty pins, 3192 arcs and 12 clock-tree latencies within 2.0% of the routed database
+
+It notes 33 top ports with no arc (the unused ``haddr[31:12]``,
+``hburst``, ``hprot``, ``htrans[0]`` and ``iss_bundle[95:91]``) and two
+tile ports (``bc_ctrl[21:20]``). ``make check-views-cases`` then failed
+every damaged-view case as named. The views are not committed.
+
 Release run
 -----------
 
