@@ -103,22 +103,20 @@ Fixed earlier (`bf485a7`): `write_timing_model` gave the top's `clk` a
 with the tiles' internal latency, and `tools/check_views.tcl` compares
 every clock-tree latency with the routed database (tried on the sixth
 pass's views: 24 at the top and 12 at the tile within 2%, and a view with
-`clk`'s FF maximum cut by a tenth fails at both levels). The views in
-`build/handoff` were those of the sixth pass and went with the lost build
-folder. Weaknesses not yet
-fixed: the hand-off's Liberty carries no derate, and its outputs
+`clk`'s FF maximum cut by a tenth fails at both levels). Weaknesses not
+yet fixed: the hand-off's Liberty carries no derate, and its outputs
 have the late clock-to-output table only (`doc/integration.rst`). The
 in-session ECO judges its changes on the first route's extraction with
 placement estimates on the changed nets, and the route after it routes
 every net again, so its slew repair did not hold, even with 25% margin
 (seventh pass), and its hold repair moved by 14 ps (ninth pass).
 
-`make handoff` built the views of the sixth pass and the recovered tile:
-the read-back check passes at both levels (top: 2,485 ports and 22,512
-arcs within 2%, tile: 304 ports and 3,192 arcs), every damaged-view case of
-`make check-views-cases` fails as named at both levels, and the manifest
-names commit `51c57d6` with no uncommitted change
-(`runs/top-09-route.rst`). The views are of a top that is not signed off.
+`make handoff` built the views of the eleventh pass: the read-back check
+passes at both levels (top: 2,485 ports, 22,512 arcs and 24 clock-tree
+latencies within 2%, tile: 304 ports, 3,192 arcs and 12 latencies), every
+damaged-view case of `make check-views-cases` fails as named, and the
+manifest names commit `7fb1bfc` with no uncommitted change and PASS for
+both sign-off reports (`runs/top-12-route.rst`).
 
 Not done: release 1.0. The release run (`make signoff` from a clean clone
 in an empty build folder, then `signoff --release` at both levels and
