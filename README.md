@@ -9,9 +9,9 @@ FMAs and 16 transcendentals per cycle. Each lane is a tile (`lundy_tile`)
 with a flip-flop register file and three swizzle crossbars. The top
 (`lundy_alu`) decodes and broadcasts the bundle, holds a 16-entry constant
 store, schedules the shared write port, registers every port and serves
-AHB-Lite. Both levels give SIGNOFF PASS on the eleventh top pass; the release
-run that repeats it from a clean checkout has not finished, so release 1.0
-is not made.
+AHB-Lite. The design is signed off: one `make signoff` from a clean
+checkout gives SIGNOFF PASS for the tile and the top, and the project's
+checks and flat timing pass (`runs/release-1.0.rst`).
 
 ![The placed top: sixteen tiles in one row, broadcast groups and constant store in the north strip](runs/lundy_alu_placed.png)
 
@@ -53,22 +53,17 @@ figures are from `signoff` 1.6d with extracted parasitics.
 
 ## Status
 
-The figures are those of one build: the tile rebuilt from the committed
-files in an empty build folder with the flow of `00c4462`, and the top's
-eleventh pass (flow `7a15b08`, from the clock tree on, `runs/top-12-route.rst`).
-Its whole sign-off gave SIGNOFF PASS at both levels (top: `signoff --record`
-in a checkout of `cb6c096`, which wrote `runs/signoff.csv` at `f57d58d`;
-tile: `make signoff` at `7a15b08`), and `make signoff-checks` (the scan,
-reset, Vt, IR, counter and floorplan checks on the routed databases, and
-flat timing) passed on it. `signoff/pending` is empty.
-
-That build was not made by one `make signoff` from a clean checkout, as the
-sign-off rule asks: the top's clock tree stage was changed and rerun in it.
-A release run, `make signoff` in a clean clone of `cb6c096` in an empty
-build folder, was started for that; its tile and the top's placement and
-clock tree are byte for byte those of this build. Until it ends with
-SIGNOFF PASS at both levels, the design is not signed off from a clean
-checkout and release 1.0 is not made.
+The figures are those of the release run (`runs/release-1.0.rst`):
+`make signoff` in a clean clone of `cb6c096`, brought to `18a1a4b` before
+its sign-off stage (documents and `runs/signoff.csv` only), in an empty
+build folder. It rebuilt both levels and gave SIGNOFF PASS for `lundy_tile`
+(27 checks) and `lundy_alu` (30 checks, the record included), and
+`make signoff-checks` passed (scan, reset, Vt, IR sum, counters, both
+floorplan checks on the routed databases, and flat timing).
+`signoff --release` passed at both levels on the same databases.
+`signoff/pending` is empty. The run repeated the eleventh top pass
+(`runs/top-12-route.rst`) byte for byte in its netlists and DEF, so the
+figures of that pass's records are those of the release.
 
 Earlier passes: the seventh pass ended with two slew pins after the
 in-session ECO; the eighth and ninth planned repeaters before legalization
@@ -93,8 +88,7 @@ the project's scan, reset, Vt, IR, counter and floorplan checks on both
 routed databases, flat timing across the hierarchy (`make check-flat`
 passes), and leakage recovery at both levels with the mix held.
 
-Open: the release run from a clean checkout (above) and release 1.0; the
-closure issue's aim of 35 ps of port-register skew, met at TT (33.8 ps) and
+Open: the closure issue's aim of 35 ps of port-register skew, met at TT (33.8 ps) and
 FF (28.2 ps) and missed at SS (39.3 ps; the limit of 53.3 ps is met).
 
 Fixed earlier (`bf485a7`): `write_timing_model` gave the top's `clk` a
