@@ -238,3 +238,13 @@ worst hold slack at that stage, area is the placed cell area without fill.
      - 0
      - clean
      - 4,263.4 um2 of own cells (29,977 cells without taps and fill)
+   * - ``release-1.0``
+     - ``cb6c096`` (sign-off at ``18a1a4b``)
+     - both levels from an empty build folder, ``make signoff``
+     - routed, SIGNOFF PASS at both levels, ``--release`` passes, project checks and flat timing pass
+     - +10.7 ps (SS, sign-off)
+     - 0
+     - +4.7 ps (FF, sign-off)
+     - 0
+     - clean
+     - 4,263.4 um2 of own cells, the same as ``top-12-route``
