@@ -22,11 +22,11 @@ across the hierarchy meets setup and hold in both modes, with a worst setup
 of +10.74 ps at SS and a worst hold of +5.65 ps at FF
 (``runs/flat-06-top-12.rst``).
 
-The macro is not yet signed off from a clean checkout. The build above was
-not made by one ``make signoff``, because the top's clock-tree stage was
-changed and rerun in it. A release run (``make signoff`` in a clean clone
-of ``cb6c096``, in an empty build folder) is in progress, and until it ends
-with SIGNOFF PASS at both levels release 1.0 is not made (`Open items`_).
+The macro is signed off from a clean checkout. One ``make signoff`` in a
+clean clone, in an empty build folder, repeated this build byte for byte in
+its netlists and DEF, gave SIGNOFF PASS at both levels, passed the
+project's checks and flat timing, and passed ``signoff --release``
+(``runs/release-1.0.rst``). Release 1.0 is tagged ``v1.0``.
 Figures that are still those of an earlier pass are marked with their pass
 where they appear. The outline, the pin map, the power pins and the
 keep-outs come from floorplan scripts that no later pass changes
@@ -815,10 +815,6 @@ the paths that still need SLVT are in the :doc:`Vt report <vt_report>`.
 Open items
 ----------
 
-- The release run, ``make signoff`` in a clean clone of ``cb6c096`` in an
-  empty build folder, has not ended, and release 1.0 is not made. Until the
-  release run gives SIGNOFF PASS at both levels, the macro is not signed
-  off from a clean checkout.
 - The closure aim of 35 ps of ``clk`` port-register skew is met at TT
   (33.8 ps) and FF (28.2 ps) and missed at SS (39.3 ps). The sign-off limit
   of 53.3 ps is met at every corner.

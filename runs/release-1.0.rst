@@ -86,3 +86,29 @@ databases, and ``make check-flat``, whose record equals
 hold +9.94 ps at SS and +5.65 ps at FF, in both modes).
 
 ``make signoff`` ended with exit status 0 at 17:05.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_CORES=3`` on the release databases (17:05 to 17:21)
+wrote 20 files to ``build/handoff``. Its ``MANIFEST`` names commit
+``18a1a4b`` with no uncommitted change and PASS for both levels' sign-off
+reports. The read-back check::
+
+    PASS: 2485 ports with LEF and Liberty pins, 22512 arcs and 24 clock-tree latencies within 2.0% of the routed database
+    PASS: 304 ports with LEF and Liberty pins, 3192 arcs and 12 clock-tree latencies within 2.0% of the routed database
+
+``make check-views-cases`` failed every damaged-view case as named, for
+``lundy_alu`` and then for ``lundy_tile`` (``HANDOFF_CASE_LEVEL``). The
+views are not committed. They are the hand-off of release 1.0, which is
+tagged ``v1.0``.
+
+Not checked here
+----------------
+
+The hand-off Liberty carries no derate, and its outputs have the late
+clock-to-output table only (``doc/integration.rst``). The closure aim of
+35 ps of port-register skew is missed at SS (39.3 ps), inside the limit of
+53.3 ps. The top's route stage hash holds the checkout's absolute path in
+its settings (``POST_DETAIL_ROUTE_TCL``), so a checkout at another path
+reruns the route with unchanged inputs.

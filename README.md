@@ -49,7 +49,7 @@ figures are from `signoff` 1.6d with extracted parasitics.
 | Static IR drop | 2% per rail (tile 0.6%, top 1.4%) | tile 0.353% (VDD), 0.229% (VSS); top 1.189%, 1.171%; sum 1.542% and 1.399% | `runs/tile-08-port-hold.rst`, `runs/top-12-route.rst` |
 | Die area goal | at most 166,000 um2 | 165,435.6 um2 | `runs/top-12-route.rst` (`runs/signoff.csv`) |
 | Flat timing | the same targets | eleventh pass: PASS at SS and FF in both modes, setup +10.74 ps at SS, hold +9.94 ps at SS and +5.65 ps at FF | `runs/flat-06-top-12.rst` |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks, recovered database); top (eleventh pass): SIGNOFF PASS (29 checks; DRC and LVS clean, clock-pin slew 28.5 ps at TT); the project's scan, reset, Vt, IR, floorplan and flat-timing checks pass; the release run from a clean checkout is not yet finished | `runs/top-12-route.rst` |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks, recovered database); top (eleventh pass): SIGNOFF PASS (29 checks; DRC and LVS clean, clock-pin slew 28.5 ps at TT); the project's scan, reset, Vt, IR, floorplan and flat-timing checks pass; the release run from a clean checkout gives the same (top 30 checks with the record, `--release` passes) | `runs/release-1.0.rst`, `runs/top-12-route.rst` |
 
 ## Status
 
@@ -105,17 +105,14 @@ placement estimates on the changed nets, and the route after it routes
 every net again, so its slew repair did not hold, even with 25% margin
 (seventh pass), and its hold repair moved by 14 ps (ninth pass).
 
-`make handoff` built the views of the eleventh pass: the read-back check
-passes at both levels (top: 2,485 ports, 22,512 arcs and 24 clock-tree
-latencies within 2%, tile: 304 ports, 3,192 arcs and 12 latencies), every
-damaged-view case of `make check-views-cases` fails as named, and the
-manifest names commit `7fb1bfc` with no uncommitted change and PASS for
-both sign-off reports (`runs/top-12-route.rst`).
-
-Not done: release 1.0. The release run (`make signoff` from a clean clone
-in an empty build folder, then `signoff --release` at both levels and
-`make handoff` on its databases) takes about seven hours on this machine;
-the one started at 11:20 UTC on 2026-12-24 had not ended at this commit.
+Release 1.0 (tag `v1.0`): `make handoff` built the views from the release
+run's databases. The read-back check passes at both levels (top: 2,485
+ports, 22,512 arcs and 24 clock-tree latencies within 2%, tile: 304 ports,
+3,192 arcs and 12 latencies), every damaged-view case of
+`make check-views-cases` fails as named at both levels, and the manifest
+names commit `18a1a4b` with no uncommitted change and PASS for both
+sign-off reports (`runs/release-1.0.rst`). A full release run takes about
+six hours on this machine.
 
 ## Building
 
