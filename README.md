@@ -103,7 +103,10 @@ have the late clock-to-output table only (`doc/integration.rst`). The
 in-session ECO judges its changes on the first route's extraction with
 placement estimates on the changed nets, and the route after it routes
 every net again, so its slew repair did not hold, even with 25% margin
-(seventh pass), and its hold repair moved by 14 ps (ninth pass).
+(seventh pass), and its hold repair moved by 14 ps (ninth pass). The top's route
+stage hash holds the checkout's absolute path in its settings
+(`POST_DETAIL_ROUTE_TCL`), so a checkout at another path reruns the route
+with unchanged inputs.
 
 Release 1.0 (tag `v1.0`): `make handoff` built the views from the release
 run's databases. The read-back check passes at both levels (top: 2,485
