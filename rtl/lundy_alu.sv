@@ -45,6 +45,7 @@ module lundy_alu (
   logic              rst_north_n;
   logic              rst_south_n;
   logic [15:0]       rst_tile_n;
+  logic              rst_next_n;
 
   logic              credit_return;
   logic              issue_valid;
@@ -112,13 +113,15 @@ module lundy_alu (
     .rst_n       (rst_n),
     .rst_north_n (rst_north_n),
     .rst_south_n (rst_south_n),
-    .rst_tile_n  (rst_tile_n)
+    .rst_tile_n  (rst_tile_n),
+    .rst_next_n  (rst_next_n)
   );
 
   // issue and decode
   lundy_issue u_issue (
     .clk             (clk),
     .rst_n           (rst_north_n),
+    .rst_next_n      (rst_next_n),
     .scan_en         (scan_en),
     .iss_valid       (iss_valid),
     .iss_ready       (iss_ready),
@@ -178,6 +181,7 @@ module lundy_alu (
   lundy_wport_arbiter u_wport_arbiter (
     .clk            (clk),
     .rst_n          (rst_north_n),
+    .rst_next_n     (rst_next_n),
     .transcendental (transcendental),
     .ld_ready       (ld_ready)
   );

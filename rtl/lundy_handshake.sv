@@ -53,11 +53,17 @@ module lundy_handshake (
   // core side takes each request once
   assign take = request_sync & ~access & ~acknowledge_core;
 
+  // The acknowledge and the sequence bit never change at one edge. The bit
+  // changes at the take, one edge before the acknowledge rises, and in
+  // reset only at an edge after the acknowledge is low, so the slave never
+  // sees the acknowledge high with a bit that changed with it or after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access              <= 1'b0;
       acknowledge_core    <= 1'b0;
-      taken_sequence_core <= 1'b0;
+      if (!acknowledge_core) begin
+        taken_sequence_core <= 1'b0;
+      end
     end else begin
       access              <= take;
       acknowledge_core    <= access | (acknowledge_core & request_sync);

@@ -1,6 +1,7 @@
 module lundy_issue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_next_n,
   input  logic        scan_en,
   input  logic        iss_valid,
   output logic        iss_ready,
@@ -60,9 +61,11 @@ module lundy_issue (
   end
 
   // the ready flag is precomputed for both outcomes, so only take reaches
-  // it from the issue pins
-  assign ready_keep = credit_return | (credit != 5'd0);
-  assign ready_take = credit_return ? (credit != 5'd0) : (credit[4:1] != 4'd0);
+  // it from the issue pins; it falls one edge before the issue register
+  // enters reset (rst_next_n), so no bundle is accepted at an edge at which
+  // that register is in reset
+  assign ready_keep = rst_next_n & (credit_return | (credit != 5'd0));
+  assign ready_take = rst_next_n & (credit_return ? (credit != 5'd0) : (credit[4:1] != 4'd0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

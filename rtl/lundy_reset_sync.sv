@@ -3,7 +3,8 @@ module lundy_reset_sync (
   input  logic        rst_n,
   output logic        rst_north_n,
   output logic        rst_south_n,
-  output logic [15:0] rst_tile_n
+  output logic [15:0] rst_tile_n,
+  output logic        rst_next_n
 );
 
   logic synced_n;
@@ -21,6 +22,11 @@ module lundy_reset_sync (
   always_ff @(posedge clk) begin
     distribution_n <= synced_n;
   end
+
+  // The level that the second-level registers take at the next edge. A
+  // ready flag registers it, so that the flag is low in the cycle that ends
+  // at the first edge at which the logic behind it is in reset.
+  assign rst_next_n = distribution_n;
 
   // second level, one copy beside each group of loads
   always_ff @(posedge clk) begin
