@@ -40,6 +40,25 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
+# The slave trusts an acknowledge only with the sequence bit that came with
+# it. The bit changes one core cycle before the acknowledge rises, and under
+# reset one cycle after it falls, so both paths to their synchronizers are
+# bounded to half a core period. Either change then reaches the hclk domain
+# at least half a period ahead of the other, less the skew of two flops that
+# are placed together.
+set handshake_bound [expr {$crossing_bound / 2}]
+foreach {name from to} {
+    acknowledge *acknowledge_core* *u_acknowledge_sync*capture*
+    sequence *taken_sequence_core* *u_sequence_sync*capture*
+} {
+    set launch [get_cells -hierarchical $from]
+    set capture [get_cells -hierarchical $to]
+    if {[llength $launch] != 1 || [llength $capture] != 1} {
+        error "handshake $name: [llength $launch] launch and [llength $capture] capture flops found"
+    }
+    set_max_delay $handshake_bound -ignore_clock_latency -from $launch -to $capture
+}
+
 # scan enable
 # The flow leaves scan_en free and untimed, so that one run repairs the functional and the shift paths together.
 if {$alu_mode eq "func"} {

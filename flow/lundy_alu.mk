@@ -249,7 +249,9 @@ alu_route_eco_settings = POST_DETAIL_ROUTE_TCL=$(alu_flow)/route_eco.tcl $(alu_e
 	ECO_ROUTE_REPEATER_CELLS='BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL' \
 	ECO_ROUTE_SLEW_LIMIT=320 ECO_ROUTE_SLEW_MARGIN=25
 alu_route_inputs = $(alu_flow)/route.mk $(alu_flow)/route_eco.tcl $(alu_root)/flow/eco_route.tcl $(alu_eco_inputs)
-$(eval $(call alu_stage_hash,route,$(alu_route_inputs),grt,$(alu_route_cores) $(alu_route_eco_settings)))
+# the settings name the ECO script by its path in the checkout, which the
+# hash leaves out, so that a checkout elsewhere reruns nothing
+$(eval $(call alu_stage_hash,route,$(alu_route_inputs),grt,$(alu_route_cores) $(subst $(alu_root)/,,$(alu_route_eco_settings))))
 # After the hold and setup swaps, drivers of nets over their slew limit on
 # the stage's extraction get a lower threshold voltage (eco_slew.tcl): the
 # route after the in-session ECO routes every net again, and the sixth pass

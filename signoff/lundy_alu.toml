@@ -27,7 +27,7 @@ reason = "four-phase handshake request and acknowledge"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_handshake.taken_sequence_core"]
-reason = "sequence bit of the last request the core took, changed at the take one clk cycle before the acknowledge rises"
+reason = "sequence bit of the last request the core took, changed at the take one clk cycle before the acknowledge rises, and under reset one cycle after the acknowledge falls; both paths are bounded to half a core period, so the two never reach hclk together"
 
 [[crossing]]
 scheme = "synchroniser"
