@@ -46,18 +46,20 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # bounded to half a core period. Either change then reaches the hclk domain
 # at least half a period ahead of the other, less the skew of two flops that
 # are placed together.
-set handshake_bound [expr {$crossing_bound / 2}]
-foreach {name from to} {
-    acknowledge *acknowledge_core* *u_acknowledge_sync*capture*
-    sequence *taken_sequence_core* *u_sequence_sync*capture*
-} {
-    set launch [get_cells -hierarchical $from]
-    set capture [get_cells -hierarchical $to]
-    if {[llength $launch] != 1 || [llength $capture] != 1} {
-        error "handshake $name: [llength $launch] launch and [llength $capture] capture flops found"
+proc handshake_flop {pattern} {
+    set cells [get_cells -hierarchical $pattern]
+    if {[llength $cells] != 1} {
+        error "handshake flop $pattern: [llength $cells] found"
     }
-    set_max_delay $handshake_bound -ignore_clock_latency -from $launch -to $capture
+    return $cells
 }
+set handshake_bound [expr {$crossing_bound / 2}]
+# acknowledge into its synchronizer, half a core period
+set_max_delay $handshake_bound -ignore_clock_latency \
+    -from [handshake_flop *acknowledge_core*] -to [handshake_flop *u_acknowledge_sync*capture*]
+# sequence bit into its synchronizer, half a core period
+set_max_delay $handshake_bound -ignore_clock_latency \
+    -from [handshake_flop *taken_sequence_core*] -to [handshake_flop *u_sequence_sync*capture*]
 
 # scan enable
 # The flow leaves scan_en free and untimed, so that one run repairs the functional and the shift paths together.
