@@ -331,7 +331,7 @@ The block was closed with a setup uncertainty of 30 ps and a hold
 uncertainty of 8 ps on both clocks, and with 5% early and late derates on
 cells and nets. The jitter of the clocks that the GPU top level delivers
 must fit within those uncertainties. ``clk`` may be stopped. An AHB access
-that needs the core domain then ends with ERROR after 16 ``hclk`` cycles.
+that needs the core domain then ends with ERROR after 16 wait states.
 
 The clock pins drive the block's own trees. The insertion delay below is
 the clock arrival at the registers, midway between early and late, counted
@@ -639,14 +639,19 @@ as black boxes, and after four edges of reset finds ``iss_ready``,
 ``ex_valid`` and ``scan_out`` known in the same way
 (``runs/top-12-route.rst``).
 
-``rst_n`` may be asserted and released at any time. Let edge ``R`` be the
-first ``clk`` edge that samples ``rst_n`` high.
+``rst_n`` may be asserted and released at any time. Let edge ``A`` be the
+first ``clk`` edge that samples ``rst_n`` low and edge ``R`` the first that
+samples it high.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - State
+   * - ``A+4``
+     - the core domain is in reset from this edge (``A+5`` if the
+       synchronizer takes one edge more), and ``iss_ready`` and ``ld_ready``
+       are low in the cycle that ends at it
    * - up to ``R+3``
      - core domain in reset: ``iss_ready``, ``ld_ready`` and ``ex_valid``
        low, ``ex_credit`` ignored, core-domain AHB accesses end with ERROR
@@ -692,7 +697,9 @@ The export port has no ready. The receiver controls the flow with credits.
   every 10 cycles.
 
 ``ex_data`` of a lane that is not active in the export bundle is zero.
-Outside an export cycle ``ex_data`` holds its last value.
+Outside an export cycle ``ex_data`` holds its last value, except that an
+export due at the first edge in reset loads ``ex_data`` while ``ex_valid``
+stays low.
 
 Scheduler rules
 ---------------
@@ -727,7 +734,7 @@ The AHB-Lite registers are listed in :doc:`interface`. ``LANE_EN`` is all
 ones after reset. A constant entry is written lower word first and then the
 upper word of the same entry, before any bundle uses it. A core-domain
 access ends with ERROR while the core is in reset, while ``clk`` is stopped
-(after 16 ``hclk`` cycles), and while an access that timed out is still
+(after 16 wait states), and while an access that timed out is still
 outstanding. ``STATUS`` shows the first and last of these.
 
 Scan

@@ -185,11 +185,11 @@ lane ``i`` whose bit is set in ``ld_lane_mask``. The write happens at edge
 ``L+2`` through W2, and bundles accepted at edge ``L-1`` or later read the
 new value. ``LANE_EN`` does not gate load returns.
 
-``ld_ready`` is high in a cycle only if the core is out of reset and no
-transcendental writes W2 at the edge two cycles after the end of the cycle.
-Every bundle accepted at edge ``k`` with ``x_op`` from 1 to 6 takes W2 at edge
-``k+11`` in every lane, so it holds ``ld_ready`` low in the cycle that ends at
-edge ``k+9``.
+``ld_ready`` is high in a cycle exactly when the core is out of reset at the
+edges that start and end the cycle and no transcendental takes W2 at the edge
+two cycles after the end of the cycle. Every bundle accepted at edge ``k``
+with ``x_op`` from 1 to 6 takes W2 at edge ``k+11`` in every lane, so it
+holds ``ld_ready`` low in the cycle that ends at edge ``k+9``.
 
 A load return and an FMA result that write the same component of the same
 register at the same edge are resolved by the write-port priority: W0 (A),
@@ -200,9 +200,10 @@ Export
 
 An export bundle accepted at edge ``k`` drives ``ex_valid`` high for exactly
 one cycle, the cycle that follows edge ``k+6``, together with ``ex_data``.
-Lane ``i`` of ``ex_data`` holds source 0 after swizzle if the bundle is
-active in lane ``i``, and zero otherwise. Outside an export cycle
-``ex_data`` holds its last value.
+Lane ``i`` of ``ex_data`` holds source 0 after swizzle, ``abs`` and ``neg``
+if the bundle is active in lane ``i``, and zero otherwise. Outside an export
+cycle ``ex_data`` holds its last value, except that an export due at the
+first edge in reset loads ``ex_data`` while ``ex_valid`` stays low.
 
 The receiver grants credits with ``ex_credit``: every cycle in which
 ``ex_credit`` is high adds one credit. It grants its depth once after reset,
@@ -271,6 +272,7 @@ Registers
      - no
      - bit 0: the core domain is in reset. Bit 1: a core-domain access is
        still outstanding after a timeout or a core reset. Other bits zero.
+       Bit 0 is unknown until ``clk`` has run through a core reset.
    * - ``0x00C``
      - ``COUNTER_CLEAR``
      - WO
@@ -327,10 +329,13 @@ Registers
      - yes
      - constant entry ``n``, z in bits 15:0 and w in 31:16
 
-The counters are 32 bits wide and wrap. Each counts an event at the edge
-where it happens, and a read returns the value as it stood when the core
-domain took the read. A write to ``ID``, ``STATUS`` or a counter completes
-with OKAY and changes nothing, without the core.
+The counters are 32 bits wide and wrap. ``CYCLES`` counts a cycle at the
+edge that ends it. Every other counter includes an event two ``clk`` edges
+after it, so an event within two cycles of the edge at which a clear takes
+effect, or at which the core domain takes a read, may fall on either side of
+it. A read returns the value as it stood when the core domain took the read.
+A write to ``ID``, ``STATUS`` or a counter completes with OKAY and changes
+nothing, without the core.
 
 Constant writes
 ~~~~~~~~~~~~~~~
@@ -350,7 +355,9 @@ A second write to a ``CONST_n_LO`` replaces the held word and entry number,
 so writing every lower word first and every upper word after it changes only
 the upper words, except for the entry written last. A read of ``CONST_n_LO``
 returns the stored lower word of entry ``n`` from the core domain, not the
-held one. ``hresetn`` makes the holding register invalid.
+held one. ``hresetn`` makes the holding register invalid. After a
+``CONST_n_HI`` write that ends with ERROR, the holding register may be valid
+or invalid, so software writes ``CONST_n_LO`` again before it retries.
 
 Core-domain accesses
 ~~~~~~~~~~~~~~~~~~~~
@@ -365,21 +372,26 @@ completes the transfer with OKAY once it has seen the acknowledge for that
 request.
 
 Every request carries a sequence bit in its payload. When the core domain
-takes a request it stores the request's bit in a register that ``rst_n``
-clears to 0. The AHB side sees that register through a two-flop
-synchronizer that ``hresetn`` does not reset, and at each launch it sets the
-new request's bit to the complement of the synchronized value. An
-acknowledge completes the transfer with OKAY only if the synchronized bit
-then equals the bit of the current request. An acknowledge with the other
-bit answers a request launched before an AHB reset (see `AHB reset`_). It
-still ends the four-phase cycle and the request falls, and the current
-access ends with ERROR. Its write normally does not take effect. If ``clk``
-resumes within about two ``hclk`` cycles of the next launch, though, the core
-domain can end the old acknowledge and take the new request before the AHB
-side has seen the old acknowledge, and the write then takes effect whole
-although the access ended with ERROR. As after a timeout, an access that
-ended with ERROR may therefore have taken effect, and one that ended with
-OKAY always has.
+takes a request it stores the request's bit in a register, at the take, one
+``clk`` edge before the acknowledge rises. ``rst_n`` clears the acknowledge
+at the first edge in reset and clears the bit to 0 only at an edge at which
+the acknowledge is already low, so the two never change at one edge. Both
+synchronizer inputs are bounded to half a core period in the constraints, so
+the bit always settles before the acknowledge changes, and in reset the
+acknowledge settles low before the bit changes. The AHB side sees the bit
+through a two-flop synchronizer that ``hresetn`` does not reset, and at each
+launch it sets the new request's bit to the complement of the synchronized
+value. An acknowledge completes the transfer with OKAY only if the
+synchronized bit then equals the bit of the current request. An acknowledge
+with the other bit answers a request launched before an AHB reset
+(see `AHB reset`_). It still ends the four-phase cycle and the request falls, and the
+current access ends with ERROR. Its write normally does not take effect. If
+``clk`` resumes within about two ``hclk`` cycles of the next launch, though,
+the core domain can end the old acknowledge and take the new request before
+the AHB side has seen the old acknowledge, and the write then takes effect
+whole although the access ended with ERROR. As after a timeout, an access
+that ended with ERROR may therefore have taken effect, and one that ended
+with OKAY always has.
 
 A write takes effect in the core domain at one ``clk`` edge, before the
 transfer completes. A bundle accepted after the transfer has completed uses
@@ -399,8 +411,8 @@ An access that needs the core domain ends with ERROR:
 - at once, if an earlier request is still outstanding after a timeout or a
   core reset (``STATUS`` bit 1);
 - as soon as it sees an acknowledge with the other sequence bit;
-- after 16 ``hclk`` cycles of its data phase without an acknowledge, for
-  example with ``clk`` stopped.
+- after 16 wait states of its data phase without an acknowledge, followed
+  by the two-cycle ERROR response, for example with ``clk`` stopped.
 
 After a timeout or an ERROR for a core reset, the outstanding request and
 its payload stay in place until the core domain has acknowledged it and the
@@ -420,8 +432,12 @@ Core reset
 ``rst_n`` may be asserted and released at any time. It passes a two-flop
 synchronizer at the west end and then two reset registers, the second of
 which stands next to each tile and next to each group of top logic. Let edge
-``R`` be the first ``clk`` edge that samples ``rst_n`` high. The core domain
-is in reset at every edge up to ``R+3`` and runs normally from edge ``R+4``.
+``A`` be the first ``clk`` edge that samples ``rst_n`` low. The core domain
+is in reset from edge ``A+4`` (``A+5`` if the synchronizer takes one edge
+more), and ``iss_ready`` and ``ld_ready`` are low in the cycle that ends at
+that edge. Let edge ``R`` be the first ``clk`` edge that samples ``rst_n``
+high. The core domain is in reset at every edge up to ``R+3`` and runs
+normally from edge ``R+4``.
 Each tile registers its ``rst_n`` once more at its north edge and runs from
 ``R+5``, before any bundle or load return can reach it.
 The synchronizer may take one edge more, so a receiver must raise
@@ -431,8 +447,9 @@ pulse to count. A pulse sampled earlier may be lost.
 While the core domain is in reset, ``iss_ready``, ``ld_ready`` and
 ``ex_valid`` are low, ``ex_credit`` is ignored, and core-domain AHB accesses
 end with ERROR. The reset clears the credit counter, the counters,
-``LANE_EN`` (to ``0xFFFF``) and every pipeline valid. Bundles and load
-returns in flight when the reset arrives may or may not write their
+``LANE_EN`` (to ``0xFFFF``) and every pipeline valid. After the core reset
+the counters count from the cycle that ends at edge ``R+4``. Bundles and
+load returns in flight when the reset arrives may or may not write their
 registers, and an export in flight may or may not appear, so the GPU resets
 the export receiver with the same ``rst_n``. The register file and the
 constant store keep the values they hold.
@@ -532,7 +549,7 @@ and ``scan_en`` goes straight to or from a flip-flop next to its pin. Edge
      - out
      - 64
      - south
-     - source 0 after swizzle
+     - source 0 after swizzle, ``abs`` and ``neg``
    * - ``scan_en``
      - in
      - 1
@@ -551,13 +568,15 @@ and ``scan_en`` goes straight to or from a flip-flop next to its pin. Edge
 
 Inside the tile, ``bc_*`` is sampled at edge ``T``. The register file is read
 for that bundle as it stands after ``T``, W0 and W1 write at ``T+6`` and W2
-writes the transcendental result at ``T+8``. ``ex_valid`` and ``ex_data``
-change at edge ``T+2``: ``ex_valid`` is high for one cycle if ``bc_valid``
-and ``export`` were set, and ``ex_data`` then holds source 0 after swizzle.
-``ld_*`` is sampled at edge ``t`` and written through W2 at ``t+1`` when
-``ld_valid`` is set. A transcendental write with a nonzero ``x_mask`` and a load
-write at the same edge in one tile keep the transcendental result, as
-:doc:`spec` states.
+writes the transcendental result at ``T+8``. If ``bc_valid`` and ``export``
+were set, ``ex_valid`` is high for one cycle after edge ``T+2`` and
+``ex_data`` then holds source 0 after swizzle, ``abs`` and ``neg``.
+``ex_data`` changes only for a bundle with ``bc_valid`` and ``export`` set,
+and holds otherwise. ``ld_*`` is sampled at edge ``t`` and written through
+W2 at ``t+1`` when ``ld_valid`` is set. A transcendental write with a
+nonzero ``x_mask`` and a load write at the same edge in one tile keep the
+transcendental result, as :doc:`spec` states. A bundle with ``bc_valid`` low
+writes nothing and leaves W2 to the load.
 
 A tile is in reset at an edge ``e`` when its registered ``rst_n`` is low
 there, which is the edge after the one at which the tile samples ``rst_n``

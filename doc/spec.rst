@@ -119,7 +119,8 @@ should be zero and are ignored.
        7 none
    * - 80:79
      - ``x_comp``
-     - component of source 0 (after swizzle) that the transcendental reads
+     - component of source 0 after swizzle, ``abs`` and ``neg`` that the
+       transcendental reads
    * - 85:81
      - ``x_dst``
      - destination register of the transcendental result
@@ -128,7 +129,7 @@ should be zero and are ignored.
      - component write mask of the transcendental result
    * - 90
      - ``export``
-     - export source 0 (after swizzle)
+     - export source 0 after swizzle, ``abs`` and ``neg``
 
 Each 16-bit source field has this layout:
 
@@ -208,19 +209,20 @@ Transcendental slot
 ~~~~~~~~~~~~~~~~~~~
 
 The transcendental unit reads component ``x_comp`` of source 0 after swizzle,
-computes one function of it and writes the scalar result through write port
-W2 to every component of register ``x_dst`` set in ``x_mask``. SIN and COS
-take their argument in half-turns: SIN computes sin(pi x) and COS computes
-cos(pi x). The algorithm is given in `Transcendental algorithm`_. Results are
-bit-exact with the reference model, which implements that algorithm.
+``abs`` and ``neg``, computes one function of it and writes the scalar result
+through write port W2 to every component of register ``x_dst`` set in
+``x_mask``. SIN and COS take their argument in half-turns: SIN computes
+sin(pi x) and COS computes cos(pi x). The algorithm is given in
+`Transcendental algorithm`_. Results are bit-exact with the reference model,
+which implements that algorithm.
 
 Export
 ~~~~~~
 
-A bundle with ``export`` set sends source 0 after swizzle, for every active
-lane, to the export port. Lanes that are not active in the bundle export
-zero. The bundle produces exactly one transfer on the export port, whatever
-its lanes, and takes one export credit.
+A bundle with ``export`` set sends source 0 after swizzle, ``abs`` and
+``neg``, for every active lane, to the export port. Lanes that are not active
+in the bundle export zero. The bundle produces exactly one transfer on the
+export port, whatever its lanes, and takes one export credit.
 
 Lanes
 ~~~~~
@@ -240,7 +242,8 @@ The top never lets a load return and a transcendental result meet on W2 (see
 `Load returns`_). At tile level, where the tile's test bench can drive both, a
 transcendental with a nonzero ``x_mask`` takes W2 at its write edge and the
 load return's write at that edge is lost, even if ``x_dst`` is out of range.
-A transcendental with a zero ``x_mask`` leaves W2 to the load.
+A transcendental with a zero ``x_mask`` leaves W2 to the load. A bundle with
+``bc_valid`` low writes nothing and leaves W2 to the load.
 
 Pipeline
 --------
@@ -350,14 +353,15 @@ held in the top's port registers at ``L``, in the tile's load register at
 ``L+1``, and written to the register file at ``L+2``. It is read by every
 bundle accepted at edge ``L-1`` or later.
 
-``ld_ready`` is a register. It is high in a cycle only if the core is out of
-reset and W2 is free at the edge two cycles after the one that would accept
-the load. Transcendental writes have priority on W2 because their latency is
-fixed. The write-port arbiter knows each transcendental write from stage D,
-eight cycles or more before it happens, which is more than the three that
-``ld_ready`` needs. W2 is taken in every lane by every bundle whose ``x_op``
-is 1 to 6, whatever its lanes. A stream of bundles that all carry a
-transcendental therefore holds ``ld_ready`` low.
+``ld_ready`` is a register. It is high in a cycle exactly when the core is
+out of reset at the edges that start and end the cycle and W2 is free at the
+edge two cycles after the one that would accept the load. Transcendental
+writes have priority on W2 because their latency is fixed. The write-port
+arbiter knows each transcendental write from stage D, eight cycles or more
+before it happens, which is more than the three that ``ld_ready`` needs. W2
+is taken in every lane by every bundle whose ``x_op`` is 1 to 6, whatever its
+lanes. A stream of bundles that all carry a transcendental therefore holds
+``ld_ready`` low.
 
 Transcendental algorithm
 ------------------------
@@ -472,7 +476,7 @@ result's scale and sign.
      - 5 or 6
      - ``v[22:18]``
      - ``v[17:6]``
-     - see below
+     - ``P = -46``, ``n`` as below
 
 EXP2 reduces its argument to ``X = floor(x * 2^16)``, an exact floor toward
 minus infinity of a signed integer, with ``e = floor(X / 2^16)`` and
@@ -567,9 +571,6 @@ specified in :doc:`clocking`.
 RTL freeze
 ----------
 
-The RTL in ``rtl/`` is frozen as last changed in commit ``604c228``. Both levels have been
-taken from it to GDS, the benches cover every line and branch, and the
-mutant bars are met. A later change to ``rtl/`` needs a reason from a run
-report, a review or a failing test, named in its commit message. One case
-found by reasoning stays open at the freeze: D1 of :doc:`design_review`, an
-AHB reset while ``clk`` is stopped in a window of one cycle.
+The RTL in ``rtl/`` is frozen as last changed in commit ``48f53be``. No case
+of :doc:`design_review` stays open. A later change to ``rtl/`` needs a reason
+from a run report, a review or a failing test, named in its commit message.
