@@ -81,6 +81,12 @@ with ``set_false_path -hold``. The bound keeps the payload's skew well below
 the two ``clk`` periods that the request needs to pass its synchronizer. No
 clock groups are used.
 
+The acknowledge and the sequence bit of the handshake are bounded to half a
+core period (533 ps) on their way to their synchronizers. The bit changes
+one ``clk`` cycle before the acknowledge rises, and under reset one cycle
+after it falls, so the AHB side always samples the earlier change first and
+never sees an acknowledge with a bit that changed with it or after it.
+
 Port budgets
 ------------
 

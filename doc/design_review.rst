@@ -222,8 +222,10 @@ Found during design
        the core never took it.
      - A sequence bit is carried with each request, and the core returns
        the bit of the request it took. An acknowledge with the other bit
-       ends the access with ERROR, never OKAY. The RTL was changed after
-       the freeze for this case.
+       ends the access with ERROR, never OKAY. Under ``rst_n`` the core
+       clears the bit only at an edge after its acknowledge is low, and
+       both reach their synchronizers within half a core period, so the
+       AHB side never samples a stale acknowledge with the next bit.
      - ``lundy_alu_tb`` run ``test=ahb_reset_stop``: ``clk`` stopped 0 to 9
        ``clk`` edges after the request of a write to ``LANE_EN`` or a constant
        rises, ``hresetn`` for 4 ``hclk`` cycles, a write to the other register,
