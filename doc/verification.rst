@@ -78,6 +78,70 @@ run prints ``FIGURE fma_latency_cycles`` and ``FIGURE xcu_latency_cycles``,
 each the shortest dependent issue distance seen at the ports plus the
 issue-to-read offset, which the same run pins down with load returns.
 
+In every run, a bundle or a load return accepted at an edge at which the
+core domain is in reset is an error. That is any edge from ``A+4``, where
+edge ``A`` is the first ``clk`` edge that samples ``rst_n`` low, up to
+``R+3``. The resets run drives ``rst_n`` low at sixteen points of the
+``clk`` cycle, none of them on an edge, and takes ``A`` from its own timing
+of ``rst_n`` and ``clk``. Each point is run twice, once with an export bundle
+offered at every edge and once with bundles that do not export, so that the
+reset meets ``iss_ready`` both after an edge that took a credit and after
+one that did not. A load return with ``ld_wmask`` 1111 in every lane is
+offered at every edge. The receiver grants 31 credits, and the run requires
+a bundle and a load return at ``A+3`` to show that both readies were high up
+to the reset. After each release it checks that the first load return is
+accepted at ``R+5`` and the first bundle at ``R+7``.
+
+Crossing testbench
+------------------
+
+``tests/crossing/lundy_crossing_tb.sv`` connects ``lundy_ahb_slave``,
+``lundy_handshake`` and ``lundy_reset_sync`` as the top does, models
+``LANE_EN`` and drives AHB-Lite itself. It runs in Icarus with a latch model
+of the kit's clock gate (``tests/crossing/icg_model.sv``). In each case a
+write of ``0x1111`` to ``LANE_EN`` is taken by the core, ``clk`` stops
+before the acknowledge edge, and ``hresetn`` is held low for five ``hclk``
+cycles, which drops the write. A write of ``0x2222`` follows in the first
+cycle after ``hresetn``, and ``clk`` restarts between 0 and 8 ns after its
+request rises, in steps of 20 ps (401 points). The first edge after the
+restart raises the acknowledge of the dropped write. The second write must
+end with ERROR or take effect, and it fails when it ends with OKAY although
+the core never took it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Acknowledge delay
+     - Sequence delay
+     - Core reset
+   * - 150 ps
+     - 50 ps
+     - ``rst_n`` falls as the first request rises, and the core is in reset
+       from the second edge after the restart
+   * - 450 ps
+     - 50 ps
+     - as above
+   * - 450 ps
+     - 50 ps
+     - ``rst_n`` falls while ``clk`` is stopped, and the core is in reset
+       from the fifth edge after the restart
+   * - 50 ps
+     - 450 ps
+     - as in the first row
+   * - 100 ps
+     - 100 ps
+     - as in the first row
+
+The delays are transport delays from ``acknowledge_core`` and
+``taken_sequence_core`` to the synchronizers. Icarus merges an input port
+with the variable that drives it, so the delayed copies are forced into the
+first flop of each synchronizer rather than onto ``async_in``.
+``make check-crossing`` runs the testbench on ``rtl/`` and then on a copy of
+``lundy_handshake.sv`` that clears the acknowledge and the sequence bit at
+one edge, which must fail. That copy ends the second
+write with OKAY without a take at 10 of the 401 points in the first case, 40
+in the second and 14 in the third. Both runs take about 4 s together.
+
 Sign-off checks
 ---------------
 

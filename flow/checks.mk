@@ -15,11 +15,11 @@ checks_python = cd $(checks_root) && FLOW_HOME=$(FLOW_HOME) python3
 checks_vt = cd $(checks_root) && VT_ODB='$(1)' VT_WORK=$(checks_work)/vt FLOW_HOME=$(FLOW_HOME) \
 	openroad -no_init -no_splash -exit -threads 4 tools/vt_mix.tcl
 
-.PHONY: check-counters
+.PHONY: check-counters check-crossing
 .PHONY: checks check-scan check-scan-tile check-scan-top check-reset check-reset-tile check-reset-top \
 	check-vt check-vt-tile check-vt-top check-ir check-tools
 
-checks: check-scan check-reset check-vt check-ir check-counters
+checks: check-scan check-reset check-vt check-ir check-counters check-crossing
 
 check-scan: check-scan-tile check-scan-top
 check-reset: check-reset-tile check-reset-top
@@ -79,3 +79,23 @@ check-counters:
 	iverilog -g2012 -o $(counters_work)/stuck tests/counters/lundy_perf_counters_tb.sv $(counters_work)/stuck.sv
 	vvp -n $(counters_work)/stuck > $(counters_work)/stuck.log
 	grep -q '^FAIL counter 2 carry into bit 26' $(counters_work)/stuck.log
+
+# An AHB reset drops a write that the core has taken with clk stopped, and
+# the core enters reset as clk restarts at 401 points after the next write's
+# request, with unequal delays into the acknowledge and sequence
+# synchronizers. A copy that clears the acknowledge and the sequence bit at
+# one edge must complete that write with OKAY although the core never took it.
+crossing_work = $(checks_work)/crossing
+crossing_files = tests/crossing/lundy_crossing_tb.sv tests/crossing/icg_model.sv rtl/lundy_ahb_slave.sv \
+	rtl/lundy_sync.sv rtl/lundy_clock_gate.sv rtl/lundy_reset_sync.sv
+check-crossing:
+	mkdir -p $(crossing_work)
+	iverilog -g2012 -o $(crossing_work)/sim $(crossing_files) rtl/lundy_handshake.sv
+	vvp -n $(crossing_work)/sim | tee $(crossing_work)/sim.log
+	grep -q '^PASS lundy_crossing_tb' $(crossing_work)/sim.log
+	sed -e '/if (!acknowledge_core) begin/,/^ *end$$/{/if (!acknowledge_core)/d;/^ *end$$/d;}' \
+		rtl/lundy_handshake.sv > $(crossing_work)/one_edge.sv
+	! cmp -s rtl/lundy_handshake.sv $(crossing_work)/one_edge.sv
+	iverilog -g2012 -o $(crossing_work)/one_edge $(crossing_files) $(crossing_work)/one_edge.sv
+	vvp -n $(crossing_work)/one_edge > $(crossing_work)/one_edge.log
+	grep -q '^FAIL acknowledge 150 ps, sequence 50 ps: ' $(crossing_work)/one_edge.log

@@ -21,7 +21,7 @@ ci-top-function:
 ci-tile-flow: tile-place tile-placed-checks tile-check
 
 # the project's own checks on small cases, each of which must pass or fail as named
-ci-tools: check-tools check-flat-cases check-counters
+ci-tools: check-tools check-flat-cases check-counters check-crossing
 
 ci-early: ci-tile-flow top-synth
 	signoff run signoff/lundy_tile.toml --early $(tile_results)/3_place.odb -j 4 --out build/ci/tile-early

@@ -530,6 +530,7 @@ module lundy_alu_tb;
   bit     rst_request = 1'b0;
   longint rst_a = 1;
   longint rst_r = -100;
+  longint rst_fall_edge = 0;
   bit     power_up = 1'b1;
   real    time_assert = 0.0;
   real    time_release = 0.0;
@@ -576,6 +577,7 @@ module lundy_alu_tb;
   bit     gen_loads = 1'b0;
   int     gen_load_pct = 30;
   bit     gen_ld_hold_valid = 1'b0;
+  bit     gen_load_full = 1'b0;
   int     gen_high_reg_pct = 3;
   script_step script_q [$];
 
@@ -987,15 +989,17 @@ module lundy_alu_tb;
 
     core_check(t, ph);
 
-    // reset input for edge t+1
-    if (rst_request != rst_n) begin
+    // Reset input for edge t+1. A test that drives rst_n low away from the
+    // falling edge names edge A in rst_fall_edge, which may be edge t itself.
+    if (rst_request != rst_n || rst_fall_edge > 0) begin
       rst_n = rst_request;
       if (!rst_request) begin
         core_reset_asserted = 1'b1;
         power_up = 1'b0;
-        rst_a = t + 1;
-        time_assert = accept_time;
-        on_reset_assert(t + 1);
+        rst_a = rst_fall_edge > 0 ? rst_fall_edge : t + 1;
+        time_assert = accept_time - 2.0 * clk_half * real'(t + 1 - rst_a);
+        on_reset_assert(rst_a);
+        rst_fall_edge = 0;
       end else begin
         core_reset_asserted = 1'b0;
         rst_r = t + 1;
@@ -1064,8 +1068,8 @@ module lundy_alu_tb;
     end else if ((step == null || !step.load) && gen_loads && seen_ld_ready && chance(gen_load_pct)) begin
       ld_valid = 1'b1;
       ld_reg = pick_load_reg();
-      ld_wmask = chance(75) ? 4'hF : 4'(urand(16));
-      ld_lane_mask = chance(75) ? 16'hFFFF : 16'(urand(65536));
+      ld_wmask = (gen_load_full || chance(75)) ? 4'hF : 4'(urand(16));
+      ld_lane_mask = (gen_load_full || chance(75)) ? 16'hFFFF : 16'(urand(65536));
       ld_data = rand_lanes(data_style);
       ld_take = 1'b1;
     end else
@@ -1073,6 +1077,17 @@ module lundy_alu_tb;
     if (step != null && step_ok)
       void'(script_q.pop_front());
     stall = iss_valid && !seen_iss_ready;
+
+    // nothing is accepted at an edge at which the core domain is in reset
+    if (t + 1 >= rst_a + 4 && (core_reset_asserted || t + 1 <= rst_r + 3)) begin
+      string taken = "";
+      if (iss_valid === 1'b1 && seen_iss_ready)
+        taken = "a bundle";
+      if (ld_valid === 1'b1 && seen_ld_ready)
+        taken = taken == "" ? "a load return" : {taken, " and a load return"};
+      if (taken != "")
+        fail($sformatf("%s accepted at edge A+%0d, with the core domain in reset", taken, t + 1 - rst_a));
+    end
 
     // load accepted at edge t+1, before the bundle of edge t reads
     if (ld_take)
@@ -2079,6 +2094,61 @@ module lundy_alu_tb;
     check_counters_exact();
   endtask
 
+  // rst_n falls at sixteen points of the clk cycle, none on an edge, with a
+  // bundle and a full load return offered at every edge. At each point the
+  // bundles are exports once and plain once, so that the reset meets iss_ready
+  // both after an edge that took a credit and after one that did not.
+  task automatic reset_phases();
+    real period = 2.0 * clk_half;
+    int load_pct = gen_load_pct;
+
+    // The receiver stops returning credits as rst_n falls, so it grants 31
+    // to keep iss_ready high up to the edge at which the core enters reset.
+    restart_core(31, 31, RX_IMMEDIATE);
+    gen_load_pct = 100;
+    gen_load_full = 1'b1;
+    start_traffic(0, 0, 1'b1);
+    for (int round = 0; round < 32; round++) begin
+      int phase = round / 2;
+      real offset = period * real'(2 * phase + 1) / 32.0;
+      longint edge_a;
+      string stream = "plain";
+
+      // plain bundles while the counter fills, then the stream for this round
+      wait_edges(16);
+      if (round % 2 == 0) begin
+        stream = "export";
+        gen_export_pct = 100;
+      end
+      wait_edges(14 + phase % 4);
+
+      #(offset);
+      edge_a = edge_n + 1;
+      rst_fall_edge = edge_a;
+      rst_request = 1'b0;
+      rst_n = 1'b0;
+      note($sformatf("rst_n falls %0.3f ns after edge %0d, so edge A is %0d, %s bundles", offset, edge_n, edge_a,
+                     stream));
+      wait_edges(10 + phase % 3);
+      if (last_issue_edge < edge_a + 3 || last_load_edge < edge_a + 3)
+        fail($sformatf("bench: last bundle at edge A+%0d and last load return at A+%0d, so the readies were not high up to A+3",
+                       last_issue_edge - edge_a, last_load_edge - edge_a));
+
+      gen_export_pct = 0;
+      rst_request = 1'b1;
+      wait_core_running();
+      if (first_load_after_reset != rst_r + 5)
+        fail($sformatf("first load accepted at edge R+%0d, expected R+5", first_load_after_reset - rst_r));
+      if (first_issue_after_reset != rst_r + 7)
+        fail($sformatf("first bundle accepted at edge R+%0d, expected R+7", first_issue_after_reset - rst_r));
+    end
+    stop_traffic();
+    gen_load_full = 1'b0;
+    gen_load_pct = load_pct;
+    restart_core(16, 16, RX_IMMEDIATE);
+    export_all_registers();
+  endtask
+
   // an AHB reset during a core-domain write, then a write and a read in the first cycle after it
   task automatic ahb_reset_during(input int target, input int delay);
     ahb_transfer x;
@@ -2732,6 +2802,7 @@ module lundy_alu_tb;
       end
       "resets": begin
         core_resets();
+        reset_phases();
         ahb_resets();
       end
       "clock_stop": run_clock_stop();
