@@ -571,6 +571,8 @@ specified in :doc:`clocking`.
 RTL freeze
 ----------
 
-The RTL in ``rtl/`` is frozen as last changed in commit ``48f53be``. No case
-of :doc:`design_review` stays open. A later change to ``rtl/`` needs a reason
+The RTL in ``rtl/`` is frozen as last changed in commit ``48f53be``. Both
+levels have been taken from it to GDS and signed off, and the mutant bars
+are met (``runs/top-13-reset.rst``). No case of :doc:`design_review` stays
+open. A later change to ``rtl/`` needs a reason
 from a run report, a review or a failing test, named in its commit message.

@@ -248,3 +248,13 @@ worst hold slack at that stage, area is the placed cell area without fill.
      - 0
      - clean
      - 4,263.4 um2 of own cells, the same as ``top-12-route``
+   * - ``top-13-reset``
+     - ``9388454`` (RTL ``48f53be``)
+     - twelfth pass: both levels from an empty build folder, the top on the core-reset mends
+     - routed, SIGNOFF PASS at both levels (top 29 checks, ``signoff --record``); project checks and flat timing pass
+     - +15.7 ps (SS, sign-off); -18.1 ps at global route
+     - 0
+     - +5.8 ps (FF, sign-off); +2.1 ps at global route
+     - 0
+     - clean
+     - 4,313.1 um2 of own cells (30,698 cells without taps and fill)
