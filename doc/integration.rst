@@ -8,25 +8,24 @@ power it, time its ports and drive its resets and scan. The bundle encoding
 and the execution rules are in :doc:`spec`, and the ports and registers in
 :doc:`interface`.
 
-The figures are those of one build, described in ``runs/top-12-route.rst``.
+The figures are those of one build, described in ``runs/top-13-reset.rst``.
 The tile was rebuilt from the committed files in an empty build folder
 (flow of ``00c4462``) and passes sign-off after its leakage recovery. The
-top's figures are from its eleventh pass, which reran the top from the
-clock tree with the flow of ``7a15b08``. The top's whole sign-off (signoff
-1.6d, ``signoff run --record`` in a checkout of ``cb6c096``,
-``build/signoff/lundy_alu/report.json``) gives SIGNOFF PASS with 29 checks
-passed, and the tile's sign-off of the same build (``make signoff`` at
-``7a15b08``) gives SIGNOFF PASS with 27. The project's scan, reset, Vt, IR,
-counter and floorplan checks pass on both routed databases, and flat timing
-across the hierarchy meets setup and hold in both modes, with a worst setup
-of +10.74 ps at SS and a worst hold of +5.65 ps at FF
-(``runs/flat-06-top-12.rst``).
+top's figures are from its twelfth pass, which built the top from synthesis
+in the same folder, on the RTL of ``48f53be`` in a checkout of ``9388454``.
+The top's whole sign-off (signoff 1.6d, ``signoff run --record`` in that
+checkout, ``build/signoff/lundy_alu/report.json``) gives SIGNOFF PASS with
+29 checks passed, and the tile's sign-off of the same build
+(``make signoff-tile`` at ``9388454``) gives SIGNOFF PASS with 27. The
+project's scan, reset, Vt, IR, counter and floorplan checks pass on both
+routed databases, and flat timing across the hierarchy meets setup and hold
+in both modes, with a worst setup of +15.71 ps at SS and a worst hold of
++7.08 ps at FF (``runs/flat-07-top-13.rst``).
 
-The macro is signed off from a clean checkout. One ``make signoff`` in a
-clean clone, in an empty build folder, repeated this build byte for byte in
-its netlists and DEF, gave SIGNOFF PASS at both levels, passed the
-project's checks and flat timing, and passed ``signoff --release``
-(``runs/release-1.0.rst``). Release 1.0 is tagged ``v1.0``.
+This build has not been repeated from a clean clone, and its sign-off was
+not run with ``--release``. Release 1.0 (tag ``v1.0``,
+``runs/release-1.0.rst``) is the eleventh pass, on the RTL before
+``48f53be``, and its views are not those described here.
 Figures that are still those of an earlier pass are marked with their pass
 where they appear. The outline, the pin map, the power pins and the
 keep-outs come from floorplan scripts that no later pass changes
@@ -37,9 +36,10 @@ Views
 
 ``make handoff`` writes the views into ``build/handoff``, with a
 ``MANIFEST`` that gives every file's SHA-256, its source and run, and each
-level's database and sign-off verdict. The views of the eleventh pass are
-built at commit ``7fb1bfc`` with no uncommitted change, and their
-``MANIFEST`` lists 20 files and gives the verdict of both levels as PASS.
+level's database and sign-off verdict. The views of the twelfth pass are
+built in a checkout with no uncommitted change. Their ``MANIFEST`` names
+that commit (given in the README), lists 20 files and gives the verdict of
+both levels as PASS.
 
 .. list-table::
    :header-rows: 1
@@ -78,33 +78,33 @@ built at commit ``7fb1bfc`` with no uncommitted change, and their
      - ``doc/vt_report.rst``
      - the Vt mix and leakage of each level (`Vt mix and leakage`_)
 
-Sign-off extracts one set of parasitics for all three corners (84.49 pF of
-wire capacitance at each in the eleventh pass), so the three SPEF files of a
+Sign-off extracts one set of parasitics for all three corners (83.41 pF of
+wire capacitance at each in the twelfth pass), so the three SPEF files of a
 level are identical.
 
 ``tools/check_views.tcl`` reads the LEF and Liberty back in a fresh session,
 places the macro alone in a die of its own and times its ports. On the
-eleventh pass it found LEF and Liberty pins for all 2,485 ports, its 22,512
-arcs over the three corners (7,504 at each) differed by at most 0.0001% (on
+twelfth pass it found LEF and Liberty pins for all 2,485 ports, its 22,512
+arcs over the three corners (7,504 at each) differed by at most 0.0002% (on
 arcs over 1 ps) from the routed database timed the same way with sign-off's
 parasitics, and its 24 clock-tree latencies were within 2.0% of the routed
 database. The tile's views passed the same check with 304 ports, 3,192 arcs
 and 12 latencies. Each hand-off SDC gives the same worst setup and hold
 slack on the routed database as the project's SDC at SS, TT and FF.
 
-DRC and LVS of the eleventh pass are clean as far as the kit's decks go
-(``runs/top-12-route.rst``). The DRC deck ran 258 rules on 340 of the die's
-1,700 windows, and 186,371 markers in 17 rules that stock blocks break too
+DRC and LVS of the twelfth pass are clean as far as the kit's decks go
+(``runs/top-13-reset.rst``). The DRC deck ran 258 rules on 340 of the die's
+1,700 windows, and 184,660 markers in 17 rules that stock blocks break too
 are not judged. The kit has no LVS deck, so LVS traces the metal and vias
 of the GDS to the cells' pins and extracts no device. It finds no short, no
-open on any of the 31,991 nets and a label on every one of the 2,487 pins.
+open on any of the 32,713 nets and a label on every one of the 2,487 pins.
 
 Outline
 -------
 
 The macro is a 6:1 rectangle derived by ``flow/lundy_alu/geometry.tcl`` from
 the tile's view, the channels, the strips and the edge margin. The tile
-origins were read from the fifth pass's routed layout. The eleventh pass's
+origins were read from the fifth pass's routed layout. The twelfth pass's
 hand-off LEF and sign-off give the same die and core, and its floorplan
 check gives the same tiles, channels and strips.
 
@@ -139,7 +139,7 @@ wide and 0.240 um deep, and pins on M4 are 0.240 um deep and 0.024 um wide.
 Adjacent pins are never closer than 0.096 um.
 
 The positions below were read from the fifth pass's hand-off LEF. The
-eleventh pass's hand-off LEF has the same 2,487 pins, and the end pins of
+twelfth pass's hand-off LEF has the same 2,487 pins, and the end pins of
 each group that were checked in it (``clk``, ``hclk``, ``iss_valid``,
 ``iss_bundle[95]``, ``ld_lane_mask[0]`` and ``[15]``, ``ld_valid``,
 ``scan_out[86]``, ``scan_in[87]`` and ``scan_out[87]``) are at the same
@@ -256,7 +256,7 @@ tiles' pins. Sign-off feeds each rail along every one of its M9 straps, so
 the figures assume that the GPU top level holds the whole length of every
 strap at the supply. The drop in the GPU top level's own grid, up to the
 straps, is outside the block's 2%. The drop is computed at the workload's
-power at TT (123.0 mW for the macro in the eleventh pass's sign-off).
+power at TT (122.9 mW for the macro in the twelfth pass's sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -275,11 +275,11 @@ power at TT (123.0 mW for the macro in the eleventh pass's sign-off).
      - 1.399%
 
 The figures are those of ``make check-ir`` (``tools/ir_sum.py``) on the
-eleventh pass's build, which adds the drops of the tile's and the top's
+twelfth pass's build, which adds the drops of the tile's and the top's
 sign-off reports (``build/signoff/lundy_tile/report.json`` and
 ``build/signoff/lundy_alu/report.json``) and passes. Both rails pass the
 top's 1.4% with the worst drop at ``u_tile_15`` (8.32 mV on VDD, 8.19 mV on
-VSS), and both pass the tile's 0.6% (``runs/top-12-route.rst``).
+VSS), and both pass the tile's 0.6% (``runs/top-13-reset.rst``).
 
 Keep-outs and routing layers
 ----------------------------
@@ -298,7 +298,7 @@ Keep-outs and routing layers
    * - supply pins
      - M9 (sign-off limit for supply pins)
 
-The routed layout of the eleventh pass has signal wire on M2 to M7 and none on
+The routed layout of the twelfth pass has signal wire on M2 to M7 and none on
 M8 or M9 (sign-off's wire lengths). Every layer from M1 to M9 is therefore
 taken inside the outline, and the GPU top level must treat the whole outline
 as a routing blockage on M1 to M9 except for its connections to the M9
@@ -335,10 +335,10 @@ that needs the core domain then ends with ERROR after 16 wait states.
 
 The clock pins drive the block's own trees. The insertion delay below is
 the clock arrival at the registers, midway between early and late, counted
-from the edge at the pin, on the routed eleventh pass with sign-off's
+from the edge at the pin, on the routed twelfth pass with sign-off's
 extracted parasitics. The SS and FF figures are from flat timing
-(``runs/flat-06-top-12.rst``), whose top means equal those of the sign-off
-report. The TT means of the top's registers are from the eleventh pass's
+(``runs/flat-07-top-13.rst``), whose top means equal those of the sign-off
+report. The TT means of the top's registers are from the twelfth pass's
 sign-off report (``build/signoff/lundy_alu/report.json``), which gives no
 range. Flat timing timed SS and FF only. The top's own registers set the
 reference for the port budgets in `Port timing`_. The tiles' registers are
@@ -353,34 +353,34 @@ listed because the block balances the top's registers to them.
      - Tile registers, mean (range)
    * - ``clk``
      - SS
-     - 830.1 ps (790.7 to 862.7 ps, 4,359 registers)
-     - 835.7 ps (797.9 to 863.0 ps, 44,000 registers)
+     - 817.5 ps (799.4 to 850.1 ps, 4,359 registers)
+     - 816.6 ps (781.4 to 850.0 ps, 44,000 registers)
    * - ``clk``
      - TT
-     - 661.0 ps
+     - 652.7 ps
      - not recorded
    * - ``clk``
      - FF
-     - 572.1 ps (543.8 to 601.1 ps)
-     - 581.7 ps (546.8 to 609.9 ps)
+     - 566.1 ps (550.6 to 598.3 ps)
+     - 568.5 ps (541.2 to 595.2 ps)
    * - ``hclk``
      - SS
-     - 107.8 ps (98.9 to 112.8 ps, 167 registers)
+     - 108.4 ps (98.8 to 113.7 ps, 167 registers)
      - none
    * - ``hclk``
      - TT
-     - 81.9 ps
+     - 82.3 ps
      - none
    * - ``hclk``
      - FF
-     - 68.8 ps (63.6 to 72.5 ps)
+     - 69.2 ps (63.4 to 73.1 ps)
      - none
 
 The hand-off Liberty also carries ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``hclk``. They are written from
 ``report_clock_latency`` with the tiles' internal latency and without
 derates, and ``tools/check_views.tcl`` compares every one of them with the
-routed database. The rising-edge figures of the eleventh pass's views are
+routed database. The rising-edge figures of the twelfth pass's views are
 given below.
 
 .. list-table::
@@ -391,13 +391,13 @@ given below.
      - TT, min / max
      - FF, min / max
    * - ``clk``
-     - 764.2 / 859.5 ps
-     - 609.4 / 696.6 ps
-     - 530.6 / 611.8 ps
+     - 754.4 / 850.0 ps
+     - 608.1 / 684.3 ps
+     - 527.9 / 600.0 ps
    * - ``hclk``
-     - 80.1 / 98.7 ps
-     - 63.2 / 77.3 ps
-     - 54.6 / 66.3 ps
+     - 80.0 / 99.7 ps
+     - 63.0 / 78.1 ps
+     - 54.4 / 66.9 ps
 
 The port budgets are counted from the mean arrival in the first table, not
 from these arcs.
@@ -409,17 +409,21 @@ Every port other than the clocks, the resets and ``scan_en`` goes to or
 comes from a flip-flop next to its pin. The SDC counts every budget from the
 mean clock arrival at the top's own registers, which the sign-off procedure
 ``at_mean_arrival`` gives as the register nearest that mean. The tiles'
-registers are not in that mean. Sign-off picks the register at each corner
-(in the eleventh pass ``u_load_return/g_lane[11].lane_data[11]$_DFF_P_/CLK``
-at SS, ``u_const_store/g_entry[0].value[34]$_DFF_P_/CLK`` at TT and
-``u_export/g_lane[9].lane_data[56]$_SDFF_PN0_/CLK`` at FF for ``clk``, and
-``u_ahb_slave/hrdata[16]$_DFF_P_/CLK`` for ``hclk``). The hand-off SDC of
-each mode is written with all three corners loaded and names one register
-for all three (in ``func``, ``u_const_store/g_entry[5].value[15]$_DFFE_PN_/CLK``
-for ``clk`` and ``u_ahb_slave/hrdata[16]$_DFF_P_/CLK`` for ``hclk``). Every
-one of the 2,196 ``clk`` port registers must be clocked within 53.3 ps of
-the mean. In the eleventh pass the worst is 39.3 ps at SS, 33.8 ps at TT
-and 28.2 ps at FF.
+registers are not in that mean. Sign-off picks the register at each corner.
+In the twelfth pass it picks
+``u_load_return/g_lane[4].lane_data[9]$_DFF_P_/CLK`` at SS,
+``u_const_store/g_entry[9].value[26]$_DFFE_PN_/CLK`` at TT and
+``u_load_return/g_lane[4].lane_data[32]$_DFF_P_/CLK`` at FF for ``clk``, and
+``u_ahb_slave/hrdata[17]$_SDFF_PN0_/CLK``,
+``u_ahb_slave/hrdata[21]$_SDFF_PN0_/CLK`` and
+``u_ahb_slave/hrdata[13]$_SDFF_PN0_/CLK`` at the same corners for ``hclk``.
+The hand-off SDC of each mode is written with all three corners loaded and
+names one register for all three (in ``func``,
+``u_load_return/g_lane[3].lane_data[11]$_DFF_P_/CLK`` for ``clk`` and
+``u_ahb_slave/hrdata[22]$_DFF_P_/CLK`` for ``hclk``). Every one of the
+2,196 ``clk`` port registers must be clocked within 53.3 ps of the mean. In
+the twelfth pass the worst is 18.1 ps at SS, 17.1 ps at TT and 20.4 ps at
+FF.
 
 An input budget is the time the outside may take after that arrival, and an
 output budget the time the outside needs before the next one. The minimum
@@ -485,70 +489,70 @@ valid by its latest time and holds until its earliest. The block keeps its
      - Input and output, earliest
    * - issue
      - SS
-     - 1,310.1
-     - 1,416.7
-     - 830.1
+     - 1,297.5
+     - 1,404.1
+     - 817.5
    * - load return
      - SS
-     - 1,260.1
-     - 1,466.7
-     - 830.1
+     - 1,247.5
+     - 1,454.1
+     - 817.5
    * - export
      - SS
-     - 1,360.1
-     - 1,366.7
-     - 830.1
+     - 1,347.5
+     - 1,354.1
+     - 817.5
    * - issue
      - TT
-     - 1,141.0
-     - 1,247.7
-     - 661.0
+     - 1,132.7
+     - 1,239.4
+     - 652.7
    * - load return
      - TT
-     - 1,091.0
-     - 1,297.7
-     - 661.0
+     - 1,082.7
+     - 1,289.4
+     - 652.7
    * - export
      - TT
-     - 1,191.0
-     - 1,197.7
-     - 661.0
+     - 1,182.7
+     - 1,189.4
+     - 652.7
    * - issue
      - FF
-     - 1,052.1
-     - 1,158.8
-     - 572.1
+     - 1,046.1
+     - 1,152.8
+     - 566.1
    * - load return
      - FF
-     - 1,002.1
-     - 1,208.8
-     - 572.1
+     - 996.1
+     - 1,202.8
+     - 566.1
    * - export
      - FF
-     - 1,102.1
-     - 1,108.8
-     - 572.1
+     - 1,096.1
+     - 1,102.8
+     - 566.1
    * - AHB-Lite
      - SS
-     - 1,707.8
-     - 2,507.8
-     - 107.8
+     - 1,708.4
+     - 2,508.4
+     - 108.4
    * - AHB-Lite
      - TT
-     - 1,681.9
-     - 2,481.9
-     - 81.9
+     - 1,682.3
+     - 2,482.3
+     - 82.3
    * - AHB-Lite
      - FF
-     - 1,668.8
-     - 2,468.8
-     - 68.8
+     - 1,669.2
+     - 2,469.2
+     - 69.2
 
 The latest input is the mean arrival plus the budget, the latest output the
 mean arrival plus the period less the budget, and the earliest time is the
-mean arrival. The table uses the eleventh pass's mean arrivals from its
-sign-off report (830.1, 661.0 and 572.1 ps for ``clk``, 107.8, 81.9 and
-68.8 ps for ``hclk``).
+mean arrival. The table uses the twelfth pass's mean arrivals from its
+sign-off report (817.5, 652.7 and 566.1 ps for ``clk``, 108.4, 82.3 and
+69.2 ps for ``hclk``).
 
 The hand-off Liberty is written from the flow's constraints, in which
 ``scan_en`` is free, so one view serves both modes. It models each port by
@@ -558,7 +562,7 @@ constraint, and every output a clock-to-output table against its load. The
 ``hprot``, ``htrans[0]`` and ``iss_bundle[95:91]``) have no arc. The worst
 arcs of each interface are given below in ps against the clock edge at the
 pin, so a negative setup lets the input arrive after that edge. They were
-read from the eleventh pass's hand-off Liberty (``build/handoff/lundy_alu``),
+read from the twelfth pass's hand-off Liberty (``build/handoff/lundy_alu``),
 as the larger of the rise and fall figures, with the clock-to-output table
 interpolated at 4 fF.
 
@@ -570,29 +574,29 @@ interpolated at 4 fF.
      - Hold, SS / TT / FF
      - Clock to output at 4 fF, SS / TT / FF
    * - issue
-     - -398.1 / -363.7 / -346.3
-     - 638.6 / 536.7 / 483.5
-     - 1,090.6 / 835.9 / 700.5
+     - -400.5 / -355.5 / -334.7
+     - 636.7 / 533.0 / 479.1
+     - 1,031.7 / 803.3 / 684.9
    * - load return
-     - -346.5 / -271.5 / -232.8
-     - 647.3 / 530.4 / 469.5
-     - 1,140.7 / 887.7 / 751.8
+     - -346.5 / -280.9 / -248.9
+     - 626.5 / 515.5 / 458.6
+     - 1,185.9 / 920.1 / 781.0
    * - export
-     - -515.8 / -443.6 / -411.1
-     - 591.1 / 494.4 / 447.1
-     - 1,041.8 / 796.9 / 674.9
+     - -502.6 / -436.1 / -406.7
+     - 575.2 / 484.7 / 441.2
+     - 1,063.1 / 811.8 / 674.3
    * - AHB-Lite
-     - 347.3 / 224.7 / 157.7
-     - 11.1 / 16.3 / 23.9
-     - 260.0 / 184.7 / 142.9
+     - 346.6 / 223.8 / 156.8
+     - 12.8 / 17.8 / 24.6
+     - 254.7 / 181.0 / 140.3
    * - ``clk`` chains
-     - -368.4 / -313.7 / -290.4
-     - 597.3 / 511.4 / 474.5
-     - 1,363.1 / 1,071.9 / 909.5
+     - -375.2 / -311.9 / -284.7
+     - 627.6 / 523.8 / 474.6
+     - 1,337.8 / 1,063.8 / 910.6
    * - ``hclk`` chain
-     - 147.9 / 124.9 / 104.0
-     - -116.1 / -97.3 / -78.8
-     - 445.3 / 329.6 / 260.5
+     - 132.9 / 100.6 / 76.9
+     - -94.6 / -72.6 / -54.3
+     - 442.3 / 342.1 / 282.2
 
 The Liberty is written as ``write_timing_model`` times the block, with no
 derate and no driving cell, so it reads looser than sign-off. In the fifth
@@ -603,16 +607,17 @@ own derates and uncertainty to the macro's arcs. Each output has a single
 clock-to-output table, the late one, so a hold check at the receiving
 register must use the earliest output time above rather than the Liberty.
 
-Every input and output meets its budget in the eleventh pass
-(``build/signoff/lundy_alu/report.json``). At TT and FF the worst setup
-path is ``ld_valid`` to the clock-gate enable of load-return lane 0
-(``u_load_return/g_lane[0].u_lane_gate/u_icg/ENA``), at +134.5 ps and
-+193.8 ps. At SS the worst setup path is inside the AHB handshake
-(+10.7 ps), and the worst path to the same enable has +13.4 ps in the
+Every input and output meets its budget in the twelfth pass
+(``build/signoff/lundy_alu/report.json`` and its ``timing`` reports). At TT
+and FF the worst setup path from an input is ``ld_valid`` to the clock-gate
+enable of load-return lane 15
+(``u_load_return/g_lane[15].u_lane_gate/u_icg/ENA``), at +152.2 ps and
++216.0 ps. At SS the worst setup path is inside the AHB handshake
+(+15.7 ps), and the worst path to the same enable has +18.2 ps in the
 leakage recovery's timing (``doc/vt_report.rst``). The worst output setup is
-+59.5 ps at SS (``scan_out[86]``), the worst hold is +4.7 ps at FF from
-``iss_bundle[46]`` and the worst output hold is +20.2 ps at FF
-(``ex_data[490]``).
++74.0 ps at SS (``scan_out[86]``), the worst hold is +5.8 ps at FF from
+``iss_bundle[89]`` and the worst output hold is +29.1 ps at FF
+(``ex_data[298]``).
 
 ``rst_n`` is asynchronous. It is bounded inside the block to one core
 period from the pin to its synchronizer and has no hold check, so the GPU
@@ -620,9 +625,9 @@ top level needs no timing on it. ``scan_en`` is held constant by case
 analysis in both modes, so no path from it is timed, and it must be
 changed only between shift and capture with time for it to settle through
 the block. That time has not been signed off. The only figure is the
-hand-off Liberty's setup arc on ``scan_en``, by which in the eleventh pass
-a change must reach the pin 5,550 ps before the ``clk`` edge at SS
-(4,515 ps at TT and 4,011 ps at FF).
+hand-off Liberty's setup arc on ``scan_en``, by which in the twelfth pass
+a change must reach the pin 5,748 ps before the ``clk`` edge at SS
+(4,658 ps at TT and 4,115 ps at FF).
 
 Resets
 ------
@@ -631,13 +636,13 @@ Resets
 are independent. Every flip-flop with a reset uses a synchronous reset, so
 each reset must be held for at least four cycles of its clock with the
 clock running. Outputs are unknown at
-power-up until the clock has run through a reset. On the eleventh pass
+power-up until the clock has run through a reset. On the twelfth pass
 ``make check-reset-top`` starts the routed top from all X, with the tiles
 as black boxes, and after four edges of reset finds ``iss_ready``,
 ``ld_ready``, ``ex_valid``, ``hreadyout``, ``hresp`` and the top's
 ``scan_out[87:80]`` known. ``make check-reset-tile`` finds the tile's
 ``ex_valid`` and ``scan_out`` known in the same way
-(``runs/top-12-route.rst``).
+(``runs/top-13-reset.rst``).
 
 ``rst_n`` may be asserted and released at any time. Let edge ``A`` be the
 first ``clk`` edge that samples ``rst_n`` low and edge ``R`` the first that
@@ -771,8 +776,8 @@ run with ``scan_en`` at 0 and are timed as ``func``.
      - 167
      - south, west end
 
-The lengths are those of the eleventh pass's build
-(``runs/top-12-route.rst``). ``make check-scan-tile`` shifts the tile's five
+The lengths are those of the twelfth pass's build
+(``runs/top-13-reset.rst``). ``make check-scan-tile`` shifts the tile's five
 chains (550, 550, 550, 549 and 551 flip-flops), and ``make check-scan-top``
 shifts all 88 chains of the top with 4,526 flip-flops, 4,359 on ``clk`` in
 chains 80 to 86 (622, 623, 624, 620, 624, 623 and 623) and 167 on ``hclk``
@@ -804,32 +809,29 @@ least 30% at each level.
      - 59.20 uW
      - ``doc/vt_report.rst``
    * - top, own cells
-     - 6.2%
-     - 15.9%
-     - 77.9%
-     - 90.66 uW
+     - 5.9%
+     - 19.1%
+     - 75.0%
+     - 91.86 uW
      - ``doc/vt_report.rst``
 
 The tile's figures are after its leakage recovery, which left the 6,939
 cells on its port paths as they were, so its Liberty views and LEF are
 byte-identical to those before the recovery. The top's figures are those of
-the eleventh pass after the recovery in its final stage, which swapped
-10,958 cells and took the top's own leakage from 129.94 to 90.66 uW and its
-SLVT share from 18.5% to 6.2%. The macro's leakage at TT is about 1.04 mW
+the twelfth pass after the recovery in its final stage, which swapped
+10,133 cells and took the top's own leakage from 130.20 to 91.86 uW and its
+SLVT share from 17.8% to 5.9%. The macro's leakage at TT is about 1.04 mW
 (sixteen tiles and the top's own cells). The Vt figures of both levels and
 the paths that still need SLVT are in the :doc:`Vt report <vt_report>`.
 
 Open items
 ----------
 
-- The closure aim of 35 ps of ``clk`` port-register skew is met at TT
-  (33.8 ps) and FF (28.2 ps) and missed at SS (39.3 ps). The sign-off limit
-  of 53.3 ps is met at every corner.
-- The hand-off Liberty carries no derate, and its outputs have the late
-  clock-to-output table only (`Port timing`_).
+The hand-off Liberty carries no derate, and its outputs have the late
+clock-to-output table only (`Port timing`_).
 
-The margins of the eleventh pass's sign-off are given below
-(``build/signoff/lundy_alu/report.json``, ``runs/top-12-route.rst``).
+The margins of the twelfth pass's sign-off are given below
+(``build/signoff/lundy_alu/report.json``, ``runs/top-13-reset.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -840,36 +842,38 @@ The margins of the eleventh pass's sign-off are given below
      - FF
      - Limit
    * - setup slack
-     - +10.7 ps
-     - +134.5 ps
-     - +193.8 ps
+     - +15.7 ps
+     - +152.0 ps
+     - +216.0 ps
      - 0
    * - hold slack
-     - +9.9 ps
-     - +7.1 ps
-     - +4.7 ps
+     - +22.9 ps
+     - +16.4 ps
+     - +5.8 ps
      - 0
    * - ``clk`` port-register skew
-     - 39.3 ps
-     - 33.8 ps
-     - 28.2 ps
+     - 18.1 ps
+     - 17.1 ps
+     - 20.4 ps
      - 53.3 ps
    * - clock slew
      - not checked
-     - 28.5 ps
+     - 28.2 ps
      - not checked
      - 60 ps
    * - signal slew, worst pin
-     - 291.2 ps
-     - 291.0 ps
-     - 304.2 ps
+     - 269.1 ps
+     - 265.1 ps
+     - 277.4 ps
      - 320 ps, no pin over
 
-The worst setup path at SS runs from ``u_handshake/access_address[2]`` to
-``u_handshake/read_data[7]``, and at TT and FF it ends at the lane 0
-load-return clock-gate enable (``u_load_return/g_lane[0].u_lane_gate/u_icg``
-ENA, from ``ld_valid``). The worst hold path, at FF, runs from
-``iss_bundle[46]`` to ``u_issue/issue_bundle[46]``. At SS and TT the worst
-hold is on a scan input of the export lanes
-(``u_export/g_lane[1].lane_data[21]``). The setup figures are those of
-``func``, and hold is the same in both modes.
+The worst setup path at SS runs from ``u_handshake/access_address[3]`` to
+``u_handshake/read_data[31]``. At TT it runs from
+``u_handshake/taken_sequence_core`` to its synchronizer
+(``u_handshake/u_sequence_sync/capture``), which the constraints bound to
+half a core period, and at FF it ends at the lane 15 load-return clock-gate
+enable (``u_load_return/g_lane[15].u_lane_gate/u_icg`` ENA, from
+``ld_valid``). The worst hold path, at FF, runs from ``iss_bundle[89]`` to
+``u_issue/issue_bundle[89]``. At SS and TT the worst hold is on a scan input
+of the export lanes (``u_export/g_lane[5].lane_data[45]``). The setup
+figures are those of ``func``, and hold is the same in both modes.

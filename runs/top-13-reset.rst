@@ -122,7 +122,7 @@ and wrote ``runs/signoff.csv``. The tile's sign-off of the same build
      - +15.7 ps
    * - hold, SS / TT / FF
      - +9.9 / +7.1 / +4.7 ps
-     - +22.9 / +16.5 / +5.8 ps
+     - +22.9 / +16.4 / +5.8 ps
    * - port-register skew of ``clk``, SS / TT / FF
      - 39.3 / 33.8 / 28.2 ps
      - 18.1 / 17.1 / 20.4 ps (at most 53.3 ps, 2,196 port registers)
