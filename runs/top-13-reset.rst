@@ -45,7 +45,9 @@ came out close to the eleventh pass::
     [INFO FLW-0907] place repeaters: 1875 nets over 100 um of bounding box (longest 311.457 um), 137 pins over the slew limit, 21102 cells
     [INFO FLW-0948] boundary: 619 delay buffers, 6 insertions on leaves over 30 um split into 12 stretches
 
-Global route ended at 07:07 with no overflow.
+Global route ended at 07:07 with no overflow. Hold buffers, counted by
+name at every level of the hierarchy, number 5,265 at the tree and 5,688
+after global route.
 
 .. list-table::
    :header-rows: 1
@@ -180,8 +182,19 @@ flat timing meets setup and hold at SS and FF in both modes, with setup
 Not checked here
 ----------------
 
-``signoff --release`` and a second sign-off run that compares the record
-were not run on this build, and the whole ``make signoff`` from a clean
+``signoff --release``, a second sign-off run that compares the record and
+``make check-views-cases`` were not run on this build, and the whole ``make signoff`` from a clean
 clone was last run for release 1.0 (``runs/release-1.0.rst``). The
 hand-off Liberty carries no derate, and its outputs have the late
 clock-to-output table only (``doc/integration.rst``).
+
+Hand-off
+--------
+
+``make handoff HANDOFF_CORES=3`` at ``6541cf1`` (11:47 to 11:51) wrote 20
+files to ``build/handoff`` with a ``MANIFEST`` that names ``6541cf1``, no
+uncommitted change and PASS for both sign-off reports. The read-back
+check::
+
+    PASS: 2485 ports with LEF and Liberty pins, 22512 arcs and 24 clock-tree latencies within 2.0% of the routed database
+    PASS: 304 ports with LEF and Liberty pins, 3192 arcs and 12 clock-tree latencies within 2.0% of the routed database
